@@ -242,7 +242,7 @@ Each slice sends the fourth power of each FIR output:
 
 ::
 
-   w  = y >>> 4, saturated to 6 bits             (per part)
+   w  = sat_6(y >>> 2)                            (per part)
    w2 = w * w                                     (complex, exact)
    t  = sat_8(w2 >>> 4)
    t2 = t * t                                     (complex, exact)
@@ -313,14 +313,27 @@ Lock detector
 Each block gives a metric ``M``: the sum of ``err_x + err_y`` over the
 valid slices, or twice the sum of ``err_x`` alone while X first is still
 acquiring. A block is good when at least one slice is valid and
-``M <= LOCK_THRESHOLD``. Lock is declared after 64 good blocks in a row and
-lost after 16 bad blocks in a row. Blocks with no valid slice leave both
-counts unchanged. The decision on window ``b`` is taken in the cycle of
-window ``b``'s accumulator update (edge 10).
+``M <= LOCK_THRESHOLD``. Two counts follow the blocks:
+
+- out of lock, a good count rises with each good block and is cleared by
+  each bad one, and lock is declared when it reaches 64;
+- in lock, a bad count rises by one with each bad block and falls by one,
+  not below zero, with each good one, and lock is lost when it reaches 16.
+
+Both counts are cleared when lock is declared or lost. Blocks with no valid
+slice leave both counts unchanged. The decision on window ``b`` is taken in
+the cycle of window ``b``'s accumulator update (edge 10).
 
 While X first is acquiring, the first declared lock is the X lock. It
 loads the Y arms, clears the lock counts and starts the ordinary lock
 search with both outputs. ``STATUS.locked`` only reports the ordinary lock.
+
+The metric of one block rests on only eight symbols per polarization, so
+it is noisy. With the default ``LOCK_THRESHOLD`` of 320, X first reaches its
+lock at a signal-to-noise ratio (per T/2 sample) of 12 dB and above; at 10 dB
+it does not, and the Y arms then keep the centre spike. Below that range,
+raise ``LOCK_THRESHOLD`` (400 served at 10 dB in the reference model) or
+clear ``x_first``.
 
 A loss of lock freezes the tap history (``STATUS.history_frozen``) until
 the command ``release_history`` is written.
