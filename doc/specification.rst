@@ -172,15 +172,18 @@ down, and every other component is zero. All-zero taps would give ``y = 0``,
 zero trits and no adaptation.
 
 An update happens only when the sum carries at least one valid slice, the
-block is not frozen and no tap load takes the cycle. Freeze clears the valid
-bits of the sum pipeline, so the first update after freeze is lifted uses
-only windows captured after it.
+block is not frozen and no tap load takes the cycle. Windows captured
+before freeze is lifted, or before a load, never update the taps. Their
+gradients are still in the slice and sum pipelines for up to ten cycles, so
+the tap update ignores the gradients of the ten cycles that follow the lift
+or the load: the first update applies the first window captured at or after
+it.
 
 **Load.** A load (command ``load_taps``, and the replay after a ``dsp_clk``
 reset) sets every accumulator to ``INIT_TAP << 8``. It takes effect even
 while frozen. A load wins over an update in the same cycle and clears the
-valid bits of the sum pipeline, so no sum of windows from before the load
-is ever added to the loaded taps.
+windows in flight as above, so no sum of windows from before the load is
+ever added to the loaded taps.
 
 **X first.** When ``CONTROL.x_first`` is set (its reset value), only the X
 arms (``xx`` and ``xy``) adapt at first, and the lock detector watches the
@@ -348,7 +351,9 @@ zero). With ``SNAPSHOT_INTERVAL = N`` not zero and the history not frozen,
 every ``N``-th accumulator update writes the taps as they stand after that
 update into all four macros at the write pointer, which then advances and
 wraps after 255. Updates are counted from the write of ``SNAPSHOT_INTERVAL``
-or from reset.
+or from reset, and the count runs on while the history is frozen. The
+snapshot due with the update of the window that loses lock is still
+written, and none after it until ``release_history``.
 
 A history read and a snapshot write can meet on the same single-port macro.
 The write then goes first, and the read is performed in the next cycle, so

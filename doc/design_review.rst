@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again by a second reading of the plan. Each
+row below is a failing case that was worked through the plan, the fix that
+the specification now carries, and the test or run that covers it. Rows R9
+to R12 were found while writing the specification and the reference model.
+Test names are runs of the testbench (``+test=NAME``) and cases of the
+reference model (Mindoro-EQ reference model, Cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - R1
+     - At zero carrier phase every QPSK symbol gives a negative real
+       ``y^4``, so ``arg(sum)/4`` returns plus or minus pi/4, one soft
+       component is always zero, and the estimate flips on the branch cut.
+     - serious
+     - the angle of ``-F`` is taken (Carrier recovery)
+     - ``converge`` with the cases ``phase_0``, ``phase_20`` and
+       ``phase_ramp``
+   * - R2
+     - A designer who steps against the gradient subtracts ``STEP * S`` and
+       the taps run to saturation.
+     - minor
+     - the sum is added, stated in Tap update
+     - ``converge`` with ``gain_half``: ``|y|^2`` settles near ``RADIUS``,
+       no tap saturates
+   * - R3
+     - Synchronous resets never reach registers behind a closed regional
+       gate, so the history or the slices stay unknown after power-up.
+     - serious
+     - the internal ``dsp_clk`` reset forces every gate open; the minimum
+       ``dsp_rst_n`` covers synchronizer, enable flop, gate and slice
+       ``rst_n`` register
+     - ``xstart`` (four-state, from X, at the minimum reset length) and
+       ``reset_lengths``
+   * - R4
+     - A ``dsp_clk`` reset alone loses the ``dsp_clk`` copies while the
+       configuration still reads back the old values, and all-zero taps
+       never adapt.
+     - serious
+     - replay of every register and a load of the initial taps after a
+       ``dsp_clk`` reset alone, with ``cfg_in_ready`` low; accumulators
+       reset to the centre spike
+     - ``resets``
+   * - R5
+     - Initial taps written while frozen never load because the tap-update
+       region is gated, and at unfreeze the load meets stale sums.
+     - serious
+     - the tap-update gate is open while a load is pending; a load wins
+       and clears the sum pipeline's valid bits; freeze clears them too
+     - ``freeze``
+   * - R6
+     - Enable flops on the ungated root net arrive about 200 ps before the
+       configuration flops that feed them, against the 100 ps skew limit.
+     - serious
+     - enable flops are balanced leaves of the top tree beside the gates;
+       the clock-gating check absorbs the difference
+     - top sign-off timing (gating slack, clock skew) and the trunk plan;
+       not yet run
+   * - R7
+     - After sleep the FIFO sits full, so the first windows after wake are
+       stale, and each later phase slip drops a word unflagged.
+     - serious
+     - the window builder reads and discards while the slices sleep; reads
+       start at a low fill level; sticky overflow and underflow bits
+     - ``sleep`` (1,000-cycle sleep with an ``adc_clk`` phase ramp) and
+       ``fifo``
+   * - R8
+     - The insertion budget assumed a 120 ps slice tree, but about 3,700
+       sinks need three buffer levels, and the total reached 609 ps.
+     - serious
+     - at most 300 ps from the pin to a slice port and 230 ps inside a
+       slice, LVT clock buffers on M6 and M7
+     - the insertion and trunk scripts after the clock tree; not yet run
+   * - R9
+     - The plan's slice ports carry no radius, yet each slice forms
+       ``e = R2 - |y|^2``.
+     - serious
+     - a ``radius`` input on the slice, registered at its port and static
+       between writes
+     - ``workload`` (bit-exact symbols) and ``registers``
+   * - R10
+     - With ``w = y >>> 4`` the fourth power has one or two levels at the
+       default radius, so the carrier estimate slips by quarter turns under
+       frequency offset (bit error ratio 0.49 in the reference model's
+       workload case).
+     - serious
+     - ``w = sat_6(y >>> 2)``; the workload case then has 2 bit errors in
+       114,400 in the reference model
+     - ``workload`` and ``converge`` with ``phase_ramp``
+   * - R11
+     - Lock was lost only after 16 bad blocks in a row. After a
+       60-degree polarization step the longest bad run was 11, so the
+       history never froze while the bit error ratio was high.
+     - moderate
+     - an up/down bad count that loses lock at 16
+     - ``history`` (case ``history``: a 45-degree step at block 1000)
+   * - R12
+     - X first stalls below about 11 dB signal-to-noise ratio at the
+       default ``LOCK_THRESHOLD``, and the Y arms keep the centre spike.
+     - moderate
+     - none in the design; the operating range and the remedies (a higher
+       threshold or ``x_first`` clear) are stated in Lock detector
+     - reference model runs only; not in the testbench
+   * - R13
+     - Under 2.5 dB of polarization-dependent loss at 45 degrees, both
+       outputs converge to the stronger polarization while lock is
+       reported, and the other polarization is lost.
+     - serious
+     - X first: the X arms adapt alone until X lock, then the Y arms are
+       loaded with ``conj(h_xx)`` reversed and ``-conj(h_xy)`` reversed
+     - ``converge`` with ``pdl_x_first``; the model case
+       ``pdl_no_x_first`` shows the fault without it
+   * - R14
+     - A ``dsp_clk`` reset reaches the configuration side two ``cfg_clk``
+       cycles late, so a read accepted in between is cleared in the
+       ``dsp_clk`` logic, and the configuration unit waits for ever.
+     - serious
+     - the ``dsp_clk`` side notifies the configuration side 16 cycles
+       before its internal reset, ``cfg_in_ready`` falls, and an unanswered
+       read is reissued after the replay
+     - ``resets`` and ``reset_lengths``
+   * - R15
+     - After a ``cfg_clk`` reset alone, the configuration registers read
+       their reset values while the ``dsp_clk`` copies keep the programmed
+       ones, and a later ``dsp_clk`` reset replays the reset values.
+     - serious
+     - after a ``cfg_clk`` reset the configuration side reads every
+       ``dsp_clk`` copy back before ``cfg_in_ready`` rises
+     - ``resets``
+   * - R16
+     - A history read and a snapshot write can meet on one single-port
+       macro with no stated order.
+     - moderate
+     - the write goes first and the read follows in the next cycle
+     - ``history``
+
+Cases named by the reviewers but not yet settled by a run: the return from
+``shift`` mode, IR hot spots at the FIFO macros, and M7 capacity at
+``TAPS = 7`` once the power via stacks are counted.
