@@ -226,16 +226,26 @@ is the header alone, with ``last`` on it. The response to a read on
 final one: one word for a register and ``HIST_WORDS = ceil(16*TAPS/32)``
 words [3] for a history entry, lowest bits first. Writes have no response.
 
-A packet with another command, or whose length does not match its command,
-is dropped up to its ``last`` word and sets ``STATUS.packet_error``. A
-write to a read-only or unmapped address is ignored, and a read of an
-unmapped address returns zero. Packets are taken in order, one at a time:
+Header bits 27:16 are not checked. A packet with another command, or
+whose length does not match its command (a write header with ``last``, a
+read header without it, or a write whose data word lacks ``last``), is
+dropped up to its ``last`` word and sets ``STATUS.packet_error``. A write
+to a read-only or unmapped address is ignored, and a read of ``COMMAND`` or
+of an unmapped address returns zero. A history entry reads undefined until
+it has been written. Packets are taken in order, one at a time:
 ``cfg_in_ready`` is low while a request is crossing to the ``dsp_clk`` side
 or a response is waiting or being sent.
 
 ``cfg_in_ready`` is also low while ``cfg_rst_n`` is in reset, while the
 ``dsp_clk`` side is in reset or about to be, and until the replay or the
-read-back after a reset has finished. ``cfg_out_valid`` is low in reset.
+read-back after a reset has finished. Because every reset is synchronous,
+``cfg_in_ready`` can stay high for up to 2 ``cfg_clk`` cycles after
+``cfg_rst_n`` falls, and for up to 2 ``dsp_clk`` and 3 ``cfg_clk`` cycles
+after ``dsp_rst_n`` falls, which is always before the internal ``dsp_clk``
+reset. ``cfg_out_valid`` is low in reset. The replay after a ``dsp_clk``
+reset takes about 750 ns at ``TAPS = 5`` and the read-back after a
+``cfg_clk`` reset about 725 ns. A packet whose header was taken before a
+``dsp_clk`` reset is kept, and its data word is taken after the replay.
 
 Registers
 ---------
@@ -345,7 +355,8 @@ Requests that meet
      - ``load_taps`` wins and restarts X first
    * - request in flight when ``dsp_rst_n`` falls
      - abandoned; a write is covered by the replay, a read is reissued
-       after it and answered
+       after it and answered, and ``clear_status`` or ``release_history``
+       is lost, which is harmless because the reset clears those bits
    * - request in flight when ``cfg_rst_n`` falls
      - lost, with no response; a write may or may not have reached the
        ``dsp_clk`` copy, and the read-back after the reset shows which

@@ -363,10 +363,12 @@ regional clock gate is open only in cycles that write or read a macro.
 Sleep
 ~~~~~
 
-Setting ``CONTROL.sleep`` stops the windows at the next block, waits 40
-cycles for the slice pipeline to drain, and then closes the eight slice
-gates. Clearing it opens the gates, waits 4 cycles, and sends windows again
-from the next block. The top ignores every slice output while the slices
+Setting ``CONTROL.sleep`` stops the windows at the next block, lets the
+slices take 40 more edges to drain their pipeline, and then closes the
+eight slice gates. Clearing it opens the gates, gives the slices 4 edges,
+and sends windows again from the next block. Clearing sleep while the
+slices still drain returns at once, and setting it while they wake starts
+the drain again. ``STATUS.asleep`` is set while the gates are closed. The top ignores every slice output while the slices
 sleep or drain, and ``symbol_valid`` stays low. The gated idle state is no
 valid samples, all slice gates closed and adaptation frozen.
 
@@ -409,6 +411,12 @@ selects ``scan_clk`` in a clock mux wrapper (``eq_clock_mux``) at the root of
 each domain, ``scan_en`` opens every clock gate through its test enable, and
 every reset is held released. Both levels are full scan, and chains stay
 inside one clock domain.
+
+The kit has no two-input multiplexer cell, so each root mux is one AND-OR
+cell (``AO22x2_ASAP7_75t_R``) through which both clocks pass the same kind
+of arc. ``scan_mode`` is static: change it only with the clocks stopped, and
+apply all three resets at their minimum lengths after returning to
+``func``, because shift leaves every register at an arbitrary value.
 
 Clock trunk and regional gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -476,8 +484,12 @@ port accepts a transfer while the logic behind it is in reset.
 **dsp_clk reset alone.** Once the synchronized ``dsp_rst_n`` is seen, the
 ``dsp_clk`` side first tells the configuration side, which drops
 ``cfg_in_ready`` and abandons any transfer in progress. The internal
-``dsp_clk`` reset follows 16 cycles later and holds for at least 24 cycles
-and until the pin is released. It opens every gate, resets the slices
+``dsp_clk`` reset follows exactly 16 cycles later. It falls at the 39th
+edge after the first edge that sees the synchronized pin released, so it
+lasts the synchronized pin's length plus 23 cycles, and at least 24 cycles
+for any pulse that the synchronizer catches (2 cycles or more). A shift
+register, not a counter, times the 16 cycles, so the sequence clears an
+unknown power-up state. It opens every gate, resets the slices
 through their ``rst_n`` port, returns the ``dsp_clk`` copies of the
 configuration to their reset values, puts the accumulators on the centre
 spike, and flushes the FIFO. The write side of the FIFO sees the flush and
