@@ -197,7 +197,11 @@ arms as they stand after window ``b``:
    acc_yx[m] = -conj(acc_xy[TAPS-1-m])
 
 (with ``sat_16`` on each negation), while the X arms apply window ``b+1`` as
-usual. Both outputs adapt from window ``b+2`` on. For a unitary channel this
+usual. Both outputs adapt from window ``b+2`` on. The Y load happens in that
+slot even when window ``b+1`` is not valid or the block is frozen, and it
+counts as an update for the tap history. ``x_first`` is read at reset and
+at each load, so a write of ``CONTROL.x_first`` alone acts at the next
+``load_taps``. For a unitary channel this
 points the Y output at the other polarization. Without it, both outputs can
 converge to the same, stronger polarization under polarization-dependent
 loss, and the lock detector cannot tell. With ``x_first`` clear, all four
@@ -251,7 +255,9 @@ Each slice sends the fourth power of each FIR output:
    t2 = t * t                                     (complex, exact)
    f  = sat_12(t2 >>> 4)
 
-``f`` for X is at ``fourth_data[23:0]`` (real in ``[11:0]``) and for Y at
+The saturation of the real part of ``t`` and that of ``f`` can never act
+for any input, so the slice leaves them out. ``f`` for X is at
+``fourth_data[23:0]`` (real in ``[11:0]``) and for Y at
 ``fourth_data[47:24]``.
 
 The top sums ``f`` per polarization over the slices whose ``fourth_valid``
@@ -329,7 +335,11 @@ the cycle of window ``b``'s accumulator update (edge 10).
 
 While X first is acquiring, the first declared lock is the X lock. It
 loads the Y arms, clears the lock counts and starts the ordinary lock
-search with both outputs. ``STATUS.locked`` only reports the ordinary lock.
+search with both outputs, from window ``b+1`` on. ``STATUS.locked`` only
+reports the ordinary lock. The lock detector keeps judging while frozen. A
+load clears the lock and the counts and restarts X first, but is not a
+loss of lock, so it never freezes the history. A loss of lock does not
+restart X first.
 
 The metric of one block rests on only eight symbols per polarization, so
 it is noisy. With the default ``LOCK_THRESHOLD`` of 320, X first reaches its
