@@ -78,7 +78,10 @@ through two-flop synchronizers.
 
 A word that arrives while the FIFO is full is dropped and sets the sticky
 ``fifo_overflow`` status bit. Words are dropped, without a status bit, while
-either side of the FIFO is in reset or being flushed.
+either side of the FIFO is in reset or being flushed. Each side sends a
+running flag to the other through a synchronizer, holds its pointer at zero
+while either side is in reset, and the write side takes words again about
+3 cycles after both run. A flush also clears ``fifo_overflow``.
 
 Window builder
 ~~~~~~~~~~~~~~
@@ -88,10 +91,12 @@ It then reads one word every ``dsp_clk`` cycle. If the FIFO runs empty while
 reading, that cycle carries no word, the sticky ``fifo_underflow`` bit is set,
 and reading starts again at ``START_LEVEL``. The clocks share a reference,
 so in normal operation the fill level stays within a few words of
-``START_LEVEL``.
+``START_LEVEL``. Note that a stream that stops, as on entry to the gated
+idle state, also sets ``fifo_underflow``. A new overflow or underflow in the
+cycle of ``clear_status`` stays set.
 
 The builder keeps the last ``TAPS-1`` samples of the previous word read
-(zero after reset) and forms the sequence ``s[0 .. TAPS+14]``: those samples
+(zero after reset and after every flush) and forms the sequence ``s[0 .. TAPS+14]``: those samples
 first, then the 16 samples of the current word. Slice ``j`` receives the
 window ``s[2j .. 2j+TAPS-1]``, with sample ``s[2j+m]`` component ``c`` at
 ``window_data[24m + 6c +: 6]`` (``24*TAPS`` bits [120]). Windows are counted
@@ -368,7 +373,11 @@ written, and none after it until ``release_history``.
 A history read and a snapshot write can meet on the same single-port macro.
 The write then goes first, and the read is performed in the next cycle, so
 a read of the entry being written returns the new taps. The history's
-regional clock gate is open only in cycles that write or read a macro.
+regional clock gate is open only in cycles that write or read a macro. With
+``SNAPSHOT_INTERVAL = 1`` and an update in every cycle, a read that has
+waited one cycle takes the macro and the snapshot due in that cycle is
+dropped, so that a read is always answered. A loss of lock and
+``release_history`` in the same cycle leave the history frozen.
 
 Sleep
 ~~~~~
