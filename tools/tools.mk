@@ -1,0 +1,54 @@
+# Tool commands and options
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# Versions, which every stage digest includes
+TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
+
+# Synthesis
+SYNTH_THREADS = 8
+SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+
+# Place and route, one stage script a run
+PNR_THREADS = 8
+PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# Clock tree options that OpenROAD lacks: a bound on the tree's skew, under the 80 ps that
+# a slice may have, so that the builder spends none on data paths.
+export CTS_OPTIONS = -max_skew 50
+
+# Checks of a placed or routed level
+PNR_CHECK = laypnr -no_init -no_splash -threads 1 -exit
+
+# Equivalence of a level's netlist with its RTL
+# scan_en is held low and the scan outputs leave both sides, so the proof covers the
+# functional logic and the chains are left to the scan shift simulation. The checker
+# refuses paths through links and inputs in its own folder, so it runs in the real build
+# folder with its inputs one folder below. $(1) level, $(2) netlist.
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))
+equiv_folder = $(realpath $(BUILD))/$(1)/equiv
+define equiv_command
+rm -rf $(call equiv_folder,$(1)) && mkdir -p $(call equiv_folder,$(1))/in && \
+gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+    -o $(call equiv_folder,$(1))/in/ref.v $($(1)_RTL) && \
+cp -r $(BUILD)/$(1)/synth_stages $(call equiv_folder,$(1))/in/stages && \
+$(PYTHON) flow/common/drop_ports.py $(2) $(call equiv_folder,$(1))/in/net.v scan_out && \
+cd $(call equiv_folder,$(1)) && \
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(1)'"; \
+  echo "verilog_design2_top: '$(1)'"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk']"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['in/stages']"; \
+  echo "budget_wall_s: 900"; \
+  echo "report_json: report.json"; } > job.yaml && \
+eqcheck --config job.yaml
+endef
+comma = ,
