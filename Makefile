@@ -1,0 +1,150 @@
+# Mindoro-EQ implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+include tools/tools.mk
+
+BUILD ?= build
+PYTHON ?= python3
+LEVELS = eq_slice mindoro_eq
+
+.PHONY: all
+all: handoff-eq_slice
+
+# Sources of a level, as its design description lists them
+design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))' 2>/dev/null)
+eq_slice_RTL ?= $(call design_files,eq_slice)
+mindoro_eq_RTL ?= $(call design_files,mindoro_eq)
+
+# Run a stage only when its inputs changed
+# $(1) level, $(2) stage, $(3) input files, $(4) command. The digest covers the inputs'
+# names and contents, the command and the tool versions, never file dates, so a fresh
+# checkout with an old build folder reruns nothing that is still valid.
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@for file in $(3); do test -f "$$file" || { echo "$(1) $(2): missing input $$file"; exit 1; }; done
+	@digest=$$( { for file in $(3); do echo "$$file"; cat "$$file"; done; echo '$(subst ','\'',$(4))'; echo '$(TOOL_VERSIONS)'; } | sha256sum | cut -d' ' -f1 ); \
+	stamp=$(BUILD)/$(1)/$(2).digest; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
+	    echo "$(1) $(2): up to date"; \
+	else \
+	    echo "$(1) $(2): running"; \
+	    rm -f $$stamp; \
+	    ( $(4) ) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log; \
+	    echo $$digest > $$stamp; \
+	fi
+endef
+
+# Place-and-route command of a stage
+pnr_command = LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(PNR) flow/$(1)/$(2).tcl
+
+# Synthesis
+# LEVEL_BLACKBOXES stay instances (the hardened slice in the top), and LEVEL_MACRO_LIBS and
+# LEVEL_MACRO_LEFS give the views of the SRAMs and of the hardened slice.
+mindoro_eq_BLACKBOXES = eq_slice
+synth_command = SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_MACRO_LIBS="$($(1)_MACRO_LIBS)" SYNTH_MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+	$(SYNTH) $(1) $(BUILD)/$(1)/synth.v constraints/$(1).sdc $($(1)_RTL)
+
+define synth_rule
+.PHONY: synth-$(1)
+synth-$(1):
+	@test -n "$$($(1)_RTL)" || { echo "synth-$(1): no sources (designs/$(1).json)"; exit 1; }
+	$$(call run_stage,$(1),synth,$$($(1)_RTL) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS) constraints/$(1).sdc tools/tools.mk tools/synth.tcl,$$(call synth_command,$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+
+# Layout stages
+# Each stage reads the database of the one before it and saves its own under build/LEVEL/.
+COMMON = tools/tools.mk flow/common/setup.tcl flow/common/scan.tcl
+floorplan_after = synth
+pdn_after = floorplan
+place_after = pdn
+cts_after = place
+route_after = cts
+
+define pnr_rule
+.PHONY: $(2)-$(1)
+$(2)-$(1): $($(2)_after)-$(1)
+	$$(call run_stage,$(1),$(2),$$(BUILD)/$(1)/$($(2)_after).digest $(COMMON) flow/$(1)/$(2).tcl constraints/$(1).sdc,$$(call pnr_command,$(1),$(2)))
+endef
+$(foreach stage,floorplan pdn place cts route,$(eval $(call pnr_rule,eq_slice,$(stage))))
+
+# Checks on the placed level
+# The flow fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply, in either mode.
+.PHONY: check-eq_slice
+check-eq_slice: place-eq_slice
+	for mode in func shift; do \
+	    LEVEL=eq_slice RESULTS=$(BUILD)/eq_slice STAGE=place SIGNOFF_MODE=$$mode \
+	        $(PNR_CHECK) flow/common/check.tcl 2>&1 | tee $(BUILD)/eq_slice/logs/check.$$mode.log; \
+	done
+
+# Floorplan and scan targets of the placed slice
+.PHONY: targets-eq_slice
+targets-eq_slice: place-eq_slice
+	LEVEL=eq_slice RESULTS=$(BUILD)/eq_slice STAGE=place $(PNR_CHECK) flow/eq_slice/targets.tcl 2>&1 \
+	    | tee $(BUILD)/eq_slice/logs/targets.log
+
+# Equivalence of the placed slice with its RTL
+.PHONY: equiv-eq_slice
+equiv-eq_slice: place-eq_slice
+	$(call run_stage,eq_slice,equiv,$(BUILD)/eq_slice/place.digest flow/common/drop_ports.py,$(call equiv_command,eq_slice,$(BUILD)/eq_slice/place.v))
+
+# Early sign-off on the placed level
+.PHONY: early-eq_slice
+early-eq_slice: place-eq_slice
+	signoff run signoff/eq_slice.toml --early $(BUILD)/eq_slice/place.def --out $(BUILD)/eq_slice/early
+
+# Timing views and abstract of a hardened level
+# One session a corner, so that each view has its own corner's delays.
+views_command = for corner in slow fast typical; do \
+	    LEVEL=$(1) RESULTS=$(BUILD)/$(1) CORNER=$$corner $(PNR) flow/common/views.tcl || exit 1; \
+	done
+
+.PHONY: views-eq_slice
+views-eq_slice: route-eq_slice
+	$(call run_stage,eq_slice,views,$(BUILD)/eq_slice/route.digest $(COMMON) flow/common/views.tcl constraints/eq_slice.sdc,$(call views_command,eq_slice))
+
+# Layout stream
+# The routed DEF takes the cells' own drawings; LEF and GDS lists of a level's macros
+# go in LEVEL_LEFS and LEVEL_GDS.
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_command = klayout -zz -r flow/common/gds.py -rd def=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/final.gds \
+	-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $($(1)_LEFS)" -rd cells="$(CELL_GDS) $($(1)_GDS)"
+
+.PHONY: gds-eq_slice
+gds-eq_slice: route-eq_slice
+	$(call run_stage,eq_slice,gds,$(BUILD)/eq_slice/route.digest flow/common/gds.py,$(call gds_command,eq_slice))
+
+# Timing ECO on the routed slice
+# ECO_SPEF_SLOW and ECO_SPEF_FAST may name a sign-off run's parasitics to repair against.
+.PHONY: eco-eq_slice
+eco-eq_slice: route-eq_slice
+	$(call run_stage,eq_slice,eco,$(BUILD)/eq_slice/route.digest $(COMMON) flow/eq_slice/eco.tcl constraints/eq_slice.sdc $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) $(call pnr_command,eq_slice,eco))
+
+# Hand-off views of the slice
+.PHONY: handoff-eq_slice
+handoff-eq_slice: gds-eq_slice views-eq_slice
+
+# Top level
+-include flow/mindoro_eq/rules.mk
+
+# Continuous integration
+# The model's self-test, the function checks of both levels, the slice through placement
+# with its checks, equivalence and early sign-off, and the top's constraints on its netlist.
+.PHONY: ci
+ci:
+	$(PYTHON) model/test_model.py
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/ci/$$level.function || exit 1; \
+	done
+	$(MAKE) check-eq_slice targets-eq_slice equiv-eq_slice
+	signoff run signoff/eq_slice.toml --early $(BUILD)/eq_slice/place.def --out $(BUILD)/ci/eq_slice.early
+	$(MAKE) synth-mindoro_eq
+	signoff run signoff/mindoro_eq.toml --early $(BUILD)/mindoro_eq/synth.v --out $(BUILD)/ci/mindoro_eq.early
+
+.PHONY: clean-%
+clean-%:
+	rm -rf $(BUILD)/$*

@@ -1,0 +1,98 @@
+# Checks of a placed or routed level
+
+# Read the level's own setup if it has one
+if {[file exists flow/$::env(LEVEL)/setup.tcl]} {
+    source flow/$::env(LEVEL)/setup.tcl
+} else {
+    source flow/common/setup.tcl
+}
+set stage $::env(STAGE)
+set mode $::env(SIGNOFF_MODE)
+open_stage $stage
+read_constraints 0
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set failures {}
+
+# Find unconstrained endpoints
+set report $results/reports/$stage.$mode.unconstrained.txt
+file mkdir [file dirname $report]
+check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report
+if {[file size $report] > 0} {
+    lappend failures "$mode: unconstrained endpoints or unclocked registers ($report)"
+}
+
+# Check cell placement
+if {[catch {check_placement -verbose} message]} {
+    lappend failures "illegal placement: $message"
+}
+
+# Check macros
+# Every macro is fixed, lies inside the core on the manufacturing grid, and overlaps no other.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lappend macros [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend failures "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend failures "macro $name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+        lappend failures "macro $name is off the manufacturing grid"
+    }
+}
+foreach first $macros {
+    foreach second $macros {
+        lassign $first name_a ax0 ay0 ax1 ay1
+        lassign $second name_b bx0 by0 bx1 by1
+        if {[string compare $name_a $name_b] < 0 && $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+            lappend failures "macros $name_a and $name_b overlap"
+        }
+    }
+}
+puts "check: [llength $macros] macros"
+
+# Check supplies
+# Every supply pin of every cell and macro is on the net of its kind, and each net is one piece.
+set open_pins 0
+foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+        set kind [$pin getSigType]
+        if {$kind ni {POWER GROUND}} {
+            continue
+        }
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $kind} {
+            incr open_pins
+            if {$open_pins <= 10} {
+                lappend failures "supply pin [$inst getName]/[[$pin getMTerm] getName] is not on a $kind net"
+            }
+        }
+    }
+}
+if {$open_pins > 10} {
+    lappend failures "[expr {$open_pins - 10}] more supply pins are not on a supply net"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        lappend failures "supply $net: $message"
+    }
+}
+
+# Report the result
+if {[llength $failures]} {
+    foreach failure $failures {
+        puts "check FAILED: $failure"
+    }
+    error "check: [llength $failures] failures on $stage in $mode"
+}
+puts "check passed: $stage in $mode"
