@@ -53,11 +53,12 @@ read_rtl -top $top -unit_per_file {*}$boxes {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $constraints
 
-# Keep the instantiated clock gates
-# A gate whose enable is constant would otherwise be dropped.
-set gates [get_cells -hierarchical -quiet -filter {ref_name =~ ICG*}]
-if {[llength $gates]} {
-    set_dont_touch $gates
+# Keep the cells that the RTL instantiates
+# The clock gates and the clock mux stay as written: a gate whose enable is constant would
+# otherwise be dropped, and the mux rebuilt.
+set hand_cells [get_cells -hierarchical -quiet -filter {ref_name =~ *_ASAP7_75t_*}]
+if {[llength $hand_cells]} {
+    set_dont_touch $hand_cells
 }
 
 # Build and report

@@ -16,10 +16,18 @@ PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 
 # Clock tree options that OpenROAD lacks: a bound on the tree's skew, under the 80 ps that
 # a slice may have, so that the builder spends none on data paths.
-export CTS_OPTIONS = -max_skew 50
+CTS_OPTIONS = -max_skew 50
 
 # Checks of a placed or routed level
 PNR_CHECK = laypnr -no_init -no_splash -threads 1 -exit
+
+# Simulation
+# The check scripts fill the fields in braces: {top} and {files} (a file list) in SIM,
+# and the activity file, scope and window in ticks of 1 ps in SIM_ACTIVITY.
+SIM_THREADS = 4
+SIM = poppy sim --threads $(SIM_THREADS) --top {top} -f {files}
+SIM_NETLIST = -nospecify
+SIM_ACTIVITY = --activity {saif} --activity-scope {scope} --activity-from {start} -timeout {end}
 
 # Equivalence of a level's netlist with its RTL
 # scan_en is held low and the scan outputs leave both sides, so the proof covers the
