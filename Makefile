@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 include tools/tools.mk
+include scripts/checks.mk
 
 BUILD ?= build
 PYTHON ?= python3
@@ -19,8 +20,8 @@ mindoro_eq_RTL ?= $(call design_files,mindoro_eq)
 
 # Run a stage only when its inputs changed
 # $(1) level, $(2) stage, $(3) input files, $(4) command. The digest covers the inputs'
-# names and contents, the command and the tool versions, never file dates, so a fresh
-# checkout with an old build folder reruns nothing that is still valid.
+# names and contents, the command with its options and the tool versions, never file
+# dates, so a fresh checkout with an old build folder reruns nothing that is still valid.
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@for file in $(3); do test -f "$$file" || { echo "$(1) $(2): missing input $$file"; exit 1; }; done
@@ -37,7 +38,7 @@ define run_stage
 endef
 
 # Place-and-route command of a stage
-pnr_command = LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(PNR) flow/$(1)/$(2).tcl
+pnr_command = LEVEL=$(1) RESULTS=$(BUILD)/$(1) CTS_OPTIONS="$(CTS_OPTIONS)" $(PNR) flow/$(1)/$(2).tcl
 
 # Synthesis
 # LEVEL_BLACKBOXES stay instances (the hardened slice in the top), and LEVEL_MACRO_LIBS and
@@ -50,13 +51,13 @@ define synth_rule
 .PHONY: synth-$(1)
 synth-$(1):
 	@test -n "$$($(1)_RTL)" || { echo "synth-$(1): no sources (designs/$(1).json)"; exit 1; }
-	$$(call run_stage,$(1),synth,$$($(1)_RTL) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS) constraints/$(1).sdc tools/tools.mk tools/synth.tcl,$$(call synth_command,$(1)))
+	$$(call run_stage,$(1),synth,$$($(1)_RTL) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS) constraints/$(1).sdc tools/synth.tcl,$$(call synth_command,$(1)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 
 # Layout stages
 # Each stage reads the database of the one before it and saves its own under build/LEVEL/.
-COMMON = tools/tools.mk flow/common/setup.tcl flow/common/scan.tcl
+COMMON = flow/common/setup.tcl flow/common/scan.tcl
 floorplan_after = synth
 pdn_after = floorplan
 place_after = pdn
@@ -144,6 +145,15 @@ ci:
 	signoff run signoff/eq_slice.toml --early $(BUILD)/eq_slice/place.def --out $(BUILD)/ci/eq_slice.early
 	$(MAKE) synth-mindoro_eq
 	signoff run signoff/mindoro_eq.toml --early $(BUILD)/mindoro_eq/synth.v --out $(BUILD)/ci/mindoro_eq.early
+
+# Sign-off
+# Every level from its sources to GDS and views, the sign-off command on each, then the
+# project's own target checks. The top's rules give handoff-mindoro_eq.
+.PHONY: signoff
+signoff: handoff-eq_slice handoff-mindoro_eq
+	signoff run signoff/eq_slice.toml
+	signoff run signoff/mindoro_eq.toml
+	$(MAKE) checks
 
 .PHONY: clean-%
 clean-%:

@@ -28,11 +28,11 @@ access.
    * - quantity
      - value
    * - cells after synthesis
-     - 28,869
+     - 28,883
    * - registers
      - 2,795
    * - cell area with scan flops
-     - 4,255 um\ :sup:`2`
+     - 4,256 um\ :sup:`2`
    * - core at 60% utilization
      - 72.036 x 98.550 um (365 rows of 1,334 sites)
    * - die

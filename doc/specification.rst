@@ -467,6 +467,11 @@ registers behind a gate see the synchronous reset.
    * - tap history
      - a snapshot write or a history read in this cycle, or in reset
 
+The clock targets are: insertion delay from the ``dsp_clk`` pin to any sink
+at most 600 ps at SS, skew at most 80 ps inside a slice and 100 ps across
+the block, and the trunk's arrivals at the eight slice ``clk`` ports within
+20 ps of each other at SS and at FF.
+
 Insertion budget at SS: at most 300 ps from the pin to a slice ``clk`` port
 and at most 230 ps inside a slice, about 560 ps with the 5% late derate
 against the limit of 600 ps. The top's own registers must arrive between

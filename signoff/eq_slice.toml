@@ -20,3 +20,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# Every data port is registered inside the slice, so the top's wires get
+# most of the cycle. Inputs keep 25% inside the slice for the hold buffers
+# that the fast corner puts on them, outputs 20%.
+[[timing.port]]
+name = "*"
+input_pct = [0, 75]
+output_pct = [0, 80]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
