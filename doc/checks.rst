@@ -1,0 +1,283 @@
+Mindoro-EQ target checks
+========================
+
+Mindoro-EQ is signed off when the sign-off command passes at both levels and
+the scripts in ``scripts/`` pass as well. The scripts cover what the command
+does not: they shift through the scan chains, run the reset from X in four
+states, time the top and its slices flat, and measure the specification's
+targets that the command leaves out. Each one reads its inputs from the build
+folder, prints what it does as it runs, gives one ``PASS`` or ``FAIL`` line
+for every item it judges, and ends with the line ``N passed, N failed``. It
+exits non-zero when anything failed. A check that cannot run fails too: a
+missing file, a line that cannot be read, a tool that stops with an error or a
+time-out is never a pass.
+
+Running the checks
+------------------
+
+The rules are in ``scripts/checks.mk``, which the Makefile includes. Each
+target writes its log to ``build/checks/NAME.log`` and its work files to
+``build/checks/NAME/``. The simulator and the place-and-route tool are taken
+from the tools' make include (see ``tools/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reads
+   * - ``check-slvt``
+     - ``slvt_share.py``
+     - both levels' netlists
+   * - ``check-scan-eq_slice``
+     - ``scan_shift.py``
+     - the slice's ``place.v`` and ``final.v``
+   * - ``check-scan-mindoro_eq``
+     - ``scan_shift.py``
+     - the top's netlist with the slice's, and the SRAM models
+   * - ``check-xcheck``
+     - ``xcheck.py``
+     - the RTL, the specification and the workload case's ADC words
+   * - ``check-idle-power``
+     - ``idle_power.py``
+     - both netlists, both levels' parasitics and the testbench
+   * - ``check-clock-eq_slice``
+     - ``clock_targets.py``
+     - the slice's netlist and parasitics
+   * - ``check-clock-targets``
+     - ``clock_targets.py``
+     - both netlists and both levels' parasitics
+   * - ``check-flat-timing``
+     - ``flat_timing.py``
+     - both netlists and both levels' parasitics
+   * - ``checks``
+     - all of the above but ``check-clock-eq_slice``
+     -
+   * - ``checks-damaged``
+     - each script on a damaged input
+     - as above
+
+The netlists are ``build/LEVEL/final.v`` and the parasitics
+``build/LEVEL/route.spef``. Give ``CHECK_NETLIST=synth`` to read the
+synthesized netlists instead, for example while the layout is not done; the
+power check then leaves the wires out and says so. ``SLICE_SPEF`` and
+``TOP_SPEF`` name other parasitics, such as those that the sign-off command
+extracts. The slice's parasitics are read once for each of its eight copies,
+under the copy's instance name. Where parasitics are read, every driver whose
+net has loads must have them, or the check fails, since a SPEF file from
+another run of the layout would otherwise pass unnoticed.
+
+SLVT share
+----------
+
+``slvt_share.py`` counts the standard cells of each level by threshold
+voltage, from the cell name's suffix, and adds eight slices to the top for
+the whole block. Tap, filler and decap cells, the SRAMs and the slice
+instances at the top are left out. A cell that is neither a kit cell nor a
+known macro fails the count. The limit is SLVT at most 28% of the cells
+(Mindoro-EQ specification, Power and drop), held for each level and for the
+block.
+
+Scan shift
+----------
+
+``scan_shift.py`` first traces every chain in the netlist, from
+``scan_in[i]`` through buffers and inverters to each scan flop's ``SI`` and on
+from its ``QN``, until it reaches ``scan_out[i]``. A chain that forks, stops,
+loops or ends on another chain's output fails, and so does any flop that no
+chain passes through. The trace gives each chain's length and the number of
+inversions along it. ASAP7's scan flop has only ``QN``, so every flop inverts.
+
+The script then writes a small testbench that holds the shift mode
+(``scan_en`` high, and at the top ``scan_mode`` high and every reset pin
+released), clocks the shift clock at 100 MHz and drives a random pattern into
+every ``scan_in`` for the length of the longest chain plus 64 cycles. The
+netlist runs from X with the kit's cell models and their timing left out. Each
+``scan_out`` must then give its input pattern back, delayed by exactly the
+chain's length and inverted where the chain's inversions are odd. The LVT and
+SLVT cells run on the kit's RVT models through thin wrappers that the script
+writes into its work folder.
+
+At the top the trace runs through the slices, so chains 0 to 7 come out eight
+slice chains long.
+
+Reset from X
+------------
+
+``xcheck.py`` runs the RTL of the top in four states with no initial values.
+It reads the minimum reset lengths and the clock periods from the Mindoro-EQ
+specification (Clocks and Resets) and turns each into nanoseconds (64 ns for
+``dsp_rst_n``, 16 ns for ``adc_rst_n`` and 32 ns for ``cfg_rst_n``). The
+bench ``scripts/xcheck_bench.sv`` asserts all three resets together for
+exactly those lengths, then sends 400 ADC words of the workload case and reads
+the ``ID`` register. From the release of each domain's reset on, it samples on
+every falling clock edge:
+
+* ``cfg_in_ready``, ``cfg_out_valid`` and ``cfg_out_last`` on ``cfg_clk``,
+* ``symbol_valid``, and each slice's ``gradient_valid``, ``fourth_valid`` and
+  ``symbol_valid`` at the slice ports, on ``dsp_clk``,
+* ``symbol_data`` in every cycle where ``symbol_valid`` is 1.
+
+None may be X or Z. The run is then repeated after 64 cycles of shift mode in
+which every data input is X, as a scan test leaves the registers. Each run
+must also have put out at least one symbol block and answered the read, or the
+data check would have judged nothing.
+
+Gated-idle power
+----------------
+
+``idle_power.py`` measures the standard-cell power of the gated idle state
+against full load. The limit is 18% (Mindoro-EQ specification, Power and
+drop), at SS, 0.63 V and 100 C.
+
+For each of the testbench's ``workload`` and ``idle`` runs, the script runs
+the bench whole on the netlists and reads the window that the bench reports
+(``load_start_ns`` to ``load_end_ns``, ``idle_start_ns`` to ``idle_end_ns``).
+It runs the bench again, recording the activity of every net in that window
+only. The simulator records the nets of each module but not the pins of the
+kit's cells, so the script writes each cell pin with the activity of its net
+before the timer reads the file. The timer then reads the SS libraries, both
+netlists linked flat, the constraints of the functional mode, the parasitics
+of the top and of each slice copy, and the activity, and reports the power.
+Standard-cell power is the total less the macros (the ten SRAMs) and the pads.
+At least 95% of the pins must carry recorded activity.
+
+The bench's own verdict on the netlist is reported as an item of its own, so
+that a power figure from a failing run can be seen for what it is.
+
+Clock targets
+-------------
+
+``clock_targets.py`` times ``dsp_clk`` in the functional mode, in one timer
+session for each corner, and reads the late arrival (with the 5% late derate)
+at every register clock pin and every SRAM clock pin. Skew is the spread of
+those late arrivals over the registers in question.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - corner
+     - limit
+   * - insertion, ``dsp_clk`` pin to every sink
+     - SS
+     - 600 ps
+   * - skew within each slice
+     - SS
+     - 80 ps
+   * - skew across the block
+     - SS
+     - 100 ps
+   * - spread of the trunk arrivals at the eight slice ``clk`` pins
+     - SS and FF
+     - 20 ps
+
+The trunk arrival of a slice is taken at the first cell behind its ``clk``
+pin, so it includes the slice's own short wire from the pin, which is the same
+in every copy. The script also writes the trunk plan: each slice's trunk
+arrival at both corners, and for each regional gate its region, the setup
+slack of its clock-gating check at SS, the hold slack at FF and the arrivals
+of its clock and enable. The gating slacks are reported, not judged, since
+the sign-off command judges them.
+
+With the slice's netlist and parasitics alone (``check-clock-eq_slice``),
+the script judges the skew within the slice and prints the insertion from the
+slice's ``clk`` pin.
+
+Flat timing
+-----------
+
+``flat_timing.py`` times the top with its eight slices flat, as the sign-off
+command does not. For each mode (``func`` and ``shift``) and corner (SS and
+FF) it links both netlists, reads the top's parasitics and the slice's once
+for each copy under that copy's instance name, reads the top's constraints
+with the clocks propagated, and reports setup and hold WNS and TNS and the
+worst paths. Setup and hold slack must not be negative anywhere.
+
+Seen to fail
+------------
+
+``make checks-damaged`` runs each script on a damaged input and passes only
+when every run fails on the item that the damage aims at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - damage
+     - failing item
+   * - ``slvt_share.py``
+     - ``tests/cases/checks/slvt_over_limit.v``, a netlist with 30% SLVT
+     - ``eq_slice SLVT share``
+   * - ``scan_shift.py --damage cut``
+     - the ``SI`` pin of the middle flop of chain 0 tied low, in a copy
+     - ``chain 0 traced``
+   * - ``scan_shift.py --damage enable``
+     - the ``SE`` pin of that flop tied low, so the trace holds but the shift
+       does not
+     - ``chain 0 shifts``
+   * - ``xcheck.py --damage``
+     - a copy of the RTL in which the response counter of the configuration
+       port has no reset
+     - ``cfg_out_valid known``
+   * - ``idle_power.py --damage``
+     - the enables of the eight slice gates tied high, in a copy of the top
+       netlist (idle 29.1 mW, 23.5%, on the synthesized netlists)
+     - ``gated idle against full load``
+   * - ``clock_targets.py --damage leaf``
+     - three hold buffers put ahead of one leaf net's clock pins (skew
+       478 ps on the routed slice)
+     - ``SS skew in eq_slice``
+   * - ``clock_targets.py --damage trunk``
+     - three hold buffers put ahead of the clock root of one slice
+     - ``SS trunk arrivals``
+   * - ``flat_timing.py --damage``
+     - three hold buffers put ahead of the worst setup endpoint
+     - ``func SS setup``
+
+A damage of the last two kinds means something only once the undamaged run
+passes.
+
+Runs so far
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - input
+     - result
+   * - ``slvt_share.py``
+     - routed slice (``final.v``)
+     - pass: 8.72% of 32,096 cells
+   * - ``slvt_share.py``
+     - synthesized slice and first synthesis of the top
+     - pass: slice 5.97% of 28,918, top 7.87% of 35,725, block 6.23% of
+       267,069
+   * - ``scan_shift.py``
+     - slice ``place.v`` and ``final.v``
+     - pass: eight chains of 349 to 350 flops, 2,795 of 2,795 flops chained,
+       every chain shifts
+   * - ``xcheck.py``
+     - RTL
+     - pass: 64 items
+   * - ``idle_power.py``
+     - synthesized slice and first synthesis of the top, no parasitics
+       (estimate)
+     - pass: workload 123.75 mW, idle 6.25 mW, ratio 5.0%, every pin with
+       activity; both bench runs pass on the netlists
+   * - ``clock_targets.py``
+     - routed slice with its parasitics
+     - pass: insertion 177.5 ps from ``clk`` (with the port's driver), skew
+       10.1 ps
+   * - ``flat_timing.py``
+     - first synthesis of the top with the routed slice and its parasitics
+     - runs through all four sessions; the top has no layout yet, so its
+       figures mean nothing and the parasitics item fails
+
+Not run yet: the scan shift of the top, whose chains are stitched after its
+placement; the clock targets and flat timing of the block, which need the
+top's layout and parasitics; the power ratio on final netlists with
+parasitics. The damages of ``clock_targets.py --damage trunk`` and
+``flat_timing.py --damage`` have not been seen to fail on their items, for
+want of an undamaged run that passes.
