@@ -6,6 +6,16 @@ synth = "build/eq_slice/synth.v"
 def = "build/eq_slice/final.def"
 gds = "build/eq_slice/final.gds"
 
+# The slice is tested where it stands, in the top's bench, so the top's
+# memories need their simulation models here too.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eq_slice.sdc"]

@@ -34,3 +34,34 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# scan chain ports in functional mode: 40% of the period of the chain's clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# clocks, resets and mode pins in functional mode
+[[timing.port]]
+name = ["dsp_clk", "adc_clk", "cfg_clk", "scan_clk", "dsp_rst_n", "adc_rst_n", "cfg_rst_n", "scan_mode", "scan_en"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# scan shift: the tester drives and samples every port on scan_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The reset pins are asynchronous to every clock and each passes a
+# two-flop synchronizer of its own domain.
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n", "adc_rst_n", "cfg_rst_n"]
+reason = "outside reset pins, synchronized in their own domain by eq_reset_sync"

@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is a run that reached a stage worth recording, with the commit whose
+files it was built from. Slack is at SS with the specification's uncertainty
+and 5% derates; hold is the worst of every corner. The records beside this
+page give the cause and the outcome of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `eq_slice trial <eq_slice_trial.rst>`_
+     - ``eq_slice``
+     - 6cdfff3
+     - routed, sign-off without function checks
+     - +11.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 4,594.7
