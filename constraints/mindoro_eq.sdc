@@ -82,8 +82,13 @@ if {$mode eq "func"} {
 
     # Reset pins
     # Each reset pin is asynchronous and enters its domain through a two-flop
-    # synchronizer. The bound keeps the wire to the first stage within one cycle.
+    # synchronizer. A zero input delay on its own clock gives the path a start, and
+    # the bound below replaces that clock's check.
+    foreach {port clock} {dsp_rst_n dsp_clk adc_rst_n adc_clk cfg_rst_n cfg_clk} {
+        set_input_delay -clock $clock 0 [get_ports $port]
+    }
     set reset_inputs [get_ports {dsp_rst_n adc_rst_n cfg_rst_n}]
+    # The bound keeps the wire to the synchronizer's first stage within one cycle.
     set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
     # The synchronizer's first stage may go metastable, so no hold check applies.
     set_false_path -hold -from $reset_inputs

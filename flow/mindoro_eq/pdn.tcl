@@ -1,0 +1,108 @@
+# Top power grid
+
+source flow/mindoro_eq/setup.tcl
+open_stage floorplan
+set_supply_layer_rc
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Align the mesh with the channels
+# Every vertical channel must hold one M9 strap of each rail, and the middle
+# channel one M8 strap of each, or the top cells there are fed only along their
+# M5 straps from the bands. So the M9 pitch divides the column pitch and the M8
+# pitch the row pitch, both near 6.48 um, and each pair of straps is centred in
+# its channel. Offsets give the centre of the first strap.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc box_um {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }
+}
+lassign [box_um [$block findInst u_slice_0]] column_x0 north_y0 column_x1 north_y1
+lassign [box_um [$block findInst u_slice_2]] next_x0
+lassign [box_um [$block findInst u_slice_1]] south_x0 south_y0 south_x1 south_y1
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set m9_width 1.6
+set mesh_pitch 6.48
+set column_pitch [expr {$next_x0 - $column_x0}]
+set m9_pitch [expr {$column_pitch / round($column_pitch / $mesh_pitch)}]
+set channel_x [expr {($column_x1 + $next_x0 - $m9_pitch / 2) / 2}]
+set m9_offset [expr {fmod($channel_x - $core_x, $m9_pitch)}]
+set row_pitch [expr {$north_y0 - $south_y0}]
+set m8_pitch [expr {$row_pitch / round($row_pitch / $mesh_pitch)}]
+set channel_y [expr {($south_y1 + $north_y0 - $m8_pitch / 2) / 2}]
+set m8_offset [expr {fmod($channel_y - $core_y, $m8_pitch)}]
+set m6_offset [expr {$m8_offset + $m8_pitch / 4}]
+puts [format "pdn: M9 pitch %.4f offset %.4f, M8 pitch %.4f offset %.4f" $m9_pitch $m9_offset $m8_pitch $m8_offset]
+
+# Build the top grid
+# Rails on M1 and M2 and straps on M5 serve the top's own cells, as in the slice.
+# The M8 and M9 mesh spans the die and is fed at the bumps. M7 carries no straps:
+# the mesh reaches the top's M6 straps and the slices' M6 pins through stacks kept
+# to two cuts across, so that the top's vertical M7 wires lose few tracks. A stack
+# cannot pass an M8 strap, so the top's M6 straps run midway between them, and the
+# M8 straps stay under 1 um wide, where the spacing to the stack's M8 pad is
+# 0.5 um instead of 1 um.
+set m8_width 0.96
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch $m8_pitch -offset $m6_offset
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.114 -max_columns 2
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Reach the slices
+# Their supply pins are the M6 straps of their own grid.
+define_pdn_grid -name slices -macro -cells eq_slice -grid_over_boundary
+add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114 -max_columns 2
+
+# Reach the SRAMs
+# Their supply pins run east and west on M4. M5 straps at 2.16 um over each
+# macro join them to the top's M6 straps.
+define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram_256x128} -grid_over_boundary -halo 0.54
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+# Widen the keep-out for the grid
+# The grid ends its straps up to 72 nm inside a routing blockage, and the keep-out
+# allows no wire at all on M1 to M6. A half-micron border round it, on those
+# layers and for the grid alone, keeps every strap end outside.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set keepout [[$blockage getBBox] xMax]
+    }
+}
+set border [expr {round(0.5 * $dbu)}]
+set margins {}
+foreach layer_name {M1 M2 M3 M4 M5 M6} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    lappend margins [odb::dbObstruction_create $block $layer $keepout 0 [expr {$keepout + $border}] [expr {$keepout + $border}]]
+    lappend margins [odb::dbObstruction_create $block $layer 0 $keepout $keepout [expr {$keepout + $border}]]
+}
+
+pdngen
+
+foreach margin $margins {
+    odb::dbObstruction_destroy $margin
+}
+
+# Check the grid
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+save_stage pdn

@@ -1,0 +1,33 @@
+# Top-level views and settings
+
+source flow/common/setup.tcl
+
+# Slice abstract and timing views
+# They come from the slice's own run, one Liberty file per corner.
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/eq_slice"}]
+set macro_lefs [list \
+    $platform/lef/fakeregfile_64x64.lef \
+    $platform/lef/fakeram_256x128.lef \
+    $slice_views/eq_slice.lef]
+
+# Read the macro timing views
+# Both SRAM views are typical only, so they serve at every corner and take the
+# wider derate of the constraints.
+foreach corner [dict keys $corners] {
+    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+    read_liberty -corner $corner $slice_views/eq_slice_$corner.lib
+}
+
+# Give M8 and M9 a resistance
+# The platform leaves both at zero, which stops the grid analysis. The values
+# are those of the kit's extraction rules.
+proc set_supply_layer_rc {} {
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Routing layers of the top
+# M8 and M9 carry only the supply mesh.
+set signal_layers M2-M7
+set clock_layers M4-M7
