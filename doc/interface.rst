@@ -239,10 +239,13 @@ or a response is waiting or being sent.
 ``cfg_in_ready`` is also low while ``cfg_rst_n`` is in reset, while the
 ``dsp_clk`` side is in reset or about to be, and until the replay or the
 read-back after a reset has finished. Because every reset is synchronous,
-``cfg_in_ready`` can stay high for up to 2 ``cfg_clk`` cycles after
-``cfg_rst_n`` falls, and for up to 2 ``dsp_clk`` and 3 ``cfg_clk`` cycles
-after ``dsp_rst_n`` falls, which is always before the internal ``dsp_clk``
-reset. ``cfg_out_valid`` is low in reset. The replay after a ``dsp_clk``
+``cfg_in_ready`` can stay high, and ``cfg_out_valid`` can stay high with the
+word it holds, for up to 2 ``cfg_clk`` cycles after ``cfg_rst_n`` falls, and
+``cfg_in_ready`` for up to 2 ``dsp_clk`` and 3 ``cfg_clk`` cycles after
+``dsp_rst_n`` falls, which is always before the internal ``dsp_clk`` reset.
+Before the first reset has reached them, as after power-up or a scan shift,
+the ports carry arbitrary values, so discard any word that ``cfg_out`` moves
+in that time. ``cfg_out_valid`` is low in reset. The replay after a ``dsp_clk``
 reset takes about 750 ns at ``TAPS = 5`` and the read-back after a
 ``cfg_clk`` reset about 725 ns. A packet whose header was taken before a
 ``dsp_clk`` reset is kept, and its data word is taken after the replay.

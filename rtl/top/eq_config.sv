@@ -454,7 +454,9 @@ module eq_config
     end
   end
 
-  assign cfg_out_valid = response_left != 3'd0;
+  // Mask the response with the reset as well, so that no word moves in the
+  // first cycle of a cfg_clk reset, before response_left has been cleared.
+  assign cfg_out_valid = ~cfg_rst & (response_left != 3'd0);
   assign cfg_out_data = response_words[0];
   assign cfg_out_last = response_left == 3'd1;
 
