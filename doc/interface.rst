@@ -206,7 +206,8 @@ Configuration packets
 
 The configuration port moves 32-bit words with valid and ready. A word
 moves in a ``cfg_clk`` cycle where both are high, and ``last`` marks the
-final word of a packet. The first word of a request is a header:
+final word of a packet. While valid is high and ready low, the data and
+``last`` hold. The first word of a request is a header:
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +326,8 @@ Registers
      -
      - entry ``k`` of arm ``a``, ``HIST_WORDS`` words
 
-Read-only bits read as zero where unused. ``clear_status`` clears
+Unused bits of every register read as zero, and writes to them are
+ignored. ``clear_status`` clears
 ``fifo_overflow``, ``fifo_underflow`` and ``packet_error``.
 ``release_history`` clears ``history_frozen``. ``x_locked`` reads 1 once X
 first has loaded the Y arms, and is cleared by a load or a reset.

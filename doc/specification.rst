@@ -81,7 +81,8 @@ A word that arrives while the FIFO is full is dropped and sets the sticky
 either side of the FIFO is in reset or being flushed. Each side sends a
 running flag to the other through a synchronizer, holds its pointer at zero
 while either side is in reset, and the write side takes words again about
-3 cycles after both run. A flush also clears ``fifo_overflow``.
+3 cycles after both run. A flush clears ``fifo_overflow`` and sets neither
+sticky bit.
 
 Window builder
 ~~~~~~~~~~~~~~
@@ -181,11 +182,18 @@ block is not frozen and no tap load takes the cycle. Windows captured
 before freeze is lifted, or before a load, never update the taps. Their
 gradients are still in the slice and sum pipelines for up to ten cycles, so
 the tap update ignores the gradients of the ten cycles that follow the lift
-or the load: the first update applies the first window captured at or after
-it.
+or the load. Freeze stops every update from the cycle after the
+``dsp_clk`` copy of ``CONTROL.freeze`` is set. After it is cleared, the first
+update applies the first window captured after that cycle.
 
 **Load.** A load (command ``load_taps``, and the replay after a ``dsp_clk``
-reset) sets every accumulator to ``INIT_TAP << 8``. It takes effect even
+reset) sets every accumulator to ``INIT_TAP << 8`` in one cycle ``L``. The
+slices filter with the loaded taps from the window captured at ``L+2``. The
+windows captured at ``L`` and ``L+1`` were filtered with the old taps, yet
+they still update the loaded ones, because they are captured at or after
+the load. So all-zero initial taps loaded while windows flow restart
+adaptation through those two windows, while all-zero taps loaded with no
+window in flight leave ``y = 0`` and stay zero. It takes effect even
 while frozen. A load wins over an update in the same cycle and clears the
 windows in flight as above, so no sum of windows from before the load is
 ever added to the loaded taps.
@@ -387,7 +395,10 @@ slices take 40 more edges to drain their pipeline, and then closes the
 eight slice gates. Clearing it opens the gates, gives the slices 4 edges,
 and sends windows again from the next block. Clearing sleep while the
 slices still drain returns at once, and setting it while they wake starts
-the drain again. ``STATUS.asleep`` is set while the gates are closed. The top ignores every slice output while the slices
+the drain again. ``STATUS.asleep`` is set while the gates are closed. When
+sleep is cleared during the drain, whether the outputs of the windows still
+in flight are used or ignored is free; the first window sent after the wake
+is used. The top ignores every slice output while the slices
 sleep or drain, and ``symbol_valid`` stays low. The gated idle state is no
 valid samples, all slice gates closed and adaptation frozen.
 
