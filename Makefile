@@ -143,8 +143,14 @@ ci:
 	done
 	$(MAKE) check-eq_slice targets-eq_slice equiv-eq_slice
 	signoff run signoff/eq_slice.toml --early $(BUILD)/eq_slice/place.def --out $(BUILD)/ci/eq_slice.early
-	$(MAKE) synth-mindoro_eq
-	signoff run signoff/mindoro_eq.toml --early $(BUILD)/mindoro_eq/synth.v --out $(BUILD)/ci/mindoro_eq.early
+	$(MAKE) check-xcheck
+	$(MAKE) BUILD=$(BUILD)/ci/blackbox synth-mindoro_eq mindoro_eq_MACRO_LIBS="$(CI_TOP_MACRO_LIBS)" mindoro_eq_MACRO_LEFS="$(CI_TOP_MACRO_LEFS)"
+	signoff run signoff/mindoro_eq.toml --early $(BUILD)/ci/blackbox/mindoro_eq/synth.v --out $(BUILD)/ci/mindoro_eq.early
+
+# CI places only the slice, so the top is synthesized in a folder of its own with the
+# slice as a black box without views, and its early sign-off judges the top's own paths.
+CI_TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+CI_TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 # Sign-off
 # Every level from its sources to GDS and views, the sign-off command on each, then the
