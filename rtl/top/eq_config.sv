@@ -398,8 +398,10 @@ module eq_config
         ADDRESS_LOCK_THRESHOLD: config_lock_threshold <= cfg_in_data[9:0];
         ADDRESS_SNAPSHOT_INTERVAL: config_snapshot_interval <= cfg_in_data[15:0];
         default: begin
-          if (write_is_init_tap) begin
-            config_init_taps[8 * int'(write_offset) +: 8] <= cfg_in_data[7:0];
+          for (int i = 0; i < COMPONENTS; i++) begin
+            if (write_is_init_tap & (write_offset == 6'(i))) begin
+              config_init_taps[8 * i +: 8] <= cfg_in_data[7:0];
+            end
           end
         end
       endcase
@@ -410,7 +412,13 @@ module eq_config
         7'd2: config_radius <= ack_data[RADIUS_W-1:0];
         7'd3: config_lock_threshold <= ack_data[9:0];
         7'd4: config_snapshot_interval <= ack_data[15:0];
-        default: config_init_taps[8 * int'(sequence_tap) +: 8] <= ack_data[7:0];
+        default: begin
+          for (int i = 0; i < COMPONENTS; i++) begin
+            if (sequence_tap == 7'(i)) begin
+              config_init_taps[8 * i +: 8] <= ack_data[7:0];
+            end
+          end
+        end
       endcase
     end
   end
@@ -591,8 +599,10 @@ module eq_config
         ADDRESS_LOCK_THRESHOLD: lock_threshold <= request_data[9:0];
         ADDRESS_SNAPSHOT_INTERVAL: snapshot_interval <= request_data[15:0];
         default: begin
-          if (request_is_init_tap) begin
-            init_taps[8 * int'(request_offset) +: 8] <= request_data[7:0];
+          for (int i = 0; i < COMPONENTS; i++) begin
+            if (request_is_init_tap & (request_offset == 6'(i))) begin
+              init_taps[8 * i +: 8] <= request_data[7:0];
+            end
           end
         end
       endcase
