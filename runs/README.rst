@@ -29,3 +29,13 @@ page give the cause and the outcome of each run that decided something.
      - 0
      - 0
      - 4,594.7
+   * - `mindoro_eq placement <mindoro_eq_placement.rst>`_
+     - ``mindoro_eq``
+     - 7fb9b99
+     - placed, ideal clocks
+     - +11.3
+     - 0
+     - -97 (before the tree)
+     - not routed
+     - not run
+     - 8,187 (top cells)
