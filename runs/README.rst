@@ -39,3 +39,13 @@ page give the cause and the outcome of each run that decided something.
      - not routed
      - not run
      - 8,187 (top cells)
+   * - `eq_slice sign-off 1 <eq_slice_signoff_1.rst>`_
+     - ``eq_slice``
+     - 464e9c0 and working-tree bench
+     - whole sign-off run
+     - +11.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 4,594.7
