@@ -7,7 +7,8 @@ description. It is written from those documents, not from the RTL. Every run
 starts with the resets at their minimum lengths, prints one line per phase,
 and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
-The bench is made of two files:
+The top-level bench is made of two files, and a third holds a small bench of
+the slice alone:
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +23,9 @@ The bench is made of two files:
    * - ``tb/mindoro_eq_tb.sv``
      - clocks, pin drivers, port monitors, the configuration packet driver
        and the eleven runs
+   * - ``tb/eq_slice_tb.sv``
+     - ``eq_slice`` alone: the valid outputs of every window at their edges,
+       and none after a reset of the shortest internal length
 
 How the checks work
 -------------------
@@ -48,6 +52,25 @@ Inputs change at the falling edge of their clock and outputs are sampled at
 the falling edge. The pins are written from module processes, never from the
 class that holds the run procedures, because Verilator does not always
 re-evaluate the logic behind a pin that a class method writes.
+
+Saturation and wake length
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The end of ``freeze`` sets ``STEP`` to 255 and ``RADIUS`` to its largest value,
+so that every error is positive and each update pushes the taps away from
+zero. It then loads every tap at -128 and later at 127, 200 blocks each. The
+bench model counts, per tap component, the sums that ``sat_16`` clamps, and
+the run fails unless every component was clamped at both limits. The blocks
+stay bit for bit, and ``TAP`` is compared after the words stop.
+
+The wake length is taken from two measurements at the ports. Both writes of a
+pair cross the same way, so the distance between their data words equals the
+distance between their landings. After a sleep cleared during the drain, the
+outputs of the windows in flight come out and leave two gaps in the symbols.
+The distance between the starts of the two gaps is the latency from window to
+port, and the second gap is as long as the time between the writes. A full
+sleep stops the symbols for the time between its writes, that latency and
+exactly the four edges of the wake. Both full sleeps must give the same stop.
 
 Clocks
 ~~~~~~
@@ -115,7 +138,8 @@ Runs
        (``dsp_rst_n``, ``cfg_rst_n``, both, ``adc_rst_n``) in each
        ``dsp_clk`` cycle of the write's crossing. The read-back and ``TAP``
        after ``load_taps`` must equal what the specification allows for that
-       reset. The same follows for ``dsp_rst_n`` between the header and the
+       reset, and after each kind of reset every configuration register is
+       read back once more. The same follows for ``dsp_rst_n`` between the header and the
        data word of a write, and for a register read with each reset in each
        cycle of its crossing.
      - resets
@@ -131,7 +155,8 @@ Runs
        is found by search, and every block is then bit for bit. The latency
        from ADC word to symbol stays within 3 cycles of the value before the
        sleep, and ``fifo_overflow`` and ``fifo_underflow`` stay clear. A sleep
-       cleared during the drain is checked at the ports only.
+       cleared during the drain is checked at the ports only. The length of
+       the wake is measured against it (see below).
      - R7
    * - ``+test=freeze``
      - a freeze after a stretch of doubled samples, so that a sum kept across
@@ -139,7 +164,8 @@ Runs
        ``load_taps`` while frozen, with ``TAP`` equal to the loaded values.
        The lift, whose first update uses new windows only. A load, a ``STEP``
        write and a ``RADIUS`` write during adaptation, a freeze and lift with
-       no load between, and a freeze and a load back to back.
+       no load between, and a freeze and a load back to back. Last, every
+       accumulator is driven past both of its limits (see below).
      - R5
    * - ``+test=history``
      - snapshots every third update until lock is lost on zero samples. The
@@ -178,10 +204,17 @@ models in ``rtl/macros``, then the two bench files):
    build/work/bench/obj/Vmindoro_eq_tb +test=workload +period_ns=1.0
 
 The sign-off command runs all eleven runs this way. The build takes about
-two minutes on four threads, and the eleven runs take about 22 s one after
-another on a busy machine (``reset_lengths`` 7 s and ``converge`` 6 s of it). Add ``+trace_port`` to print every word on the
-configuration port, and ``+verbose`` to print each hypothesis that a block
-rejects.
+two minutes on four threads. With Verilator 5.046 on a shared machine the
+eleven runs took 19.7 s one after another (``reset_lengths`` 6.8 s and
+``converge`` 4.8 s of it), against the limit of 40 s. Add ``+trace_port`` to
+print every word on the configuration port, and ``+verbose`` to print each
+hypothesis that a block rejects.
+
+The slice bench is built the same way from the files of
+``designs/eq_slice.json`` and ``tb/eq_slice_tb.sv`` (top ``eq_slice_tb``) and
+has one run, ``+test=valid``, of well under a second. The slice's sign-off
+configuration lists it as an extra bench, so that its mutants and coverage
+count it.
 
 The four-state simulator runs the same files and plusargs. Its command line,
 and the options that start the design from a random two-state value, are in
@@ -189,6 +222,87 @@ the tool guide (Tools). Run ``xstart`` there for the unknown start, and
 ``reset_lengths``, ``resets``, ``xstart`` and ``registers`` from a random start
 with a few seeds, because Verilator cannot start the design from a random
 state at the bench's request.
+
+Mutants and coverage
+--------------------
+
+The sign-off command draws mutants from the RTL and runs every run against
+each one. The figures below come from ``--only mutants`` and
+``--only coverage`` runs of both configurations on the RTL with one change:
+``eq_config`` writes each initial tap through a constant index. With the
+variable offset, the netlist that the mutants check simulates keeps only
+the first byte of every ``INIT_TAP`` write, so the check stops before its
+first mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check
+     - before
+     - after
+   * - top
+     - mutants, all modules (bar 26 of 30)
+     - 26 of 30
+     - AFTER_TOP_ALL
+   * - top
+     - mutants, control (bar 14 of 20)
+     - 17 of 20
+     - AFTER_TOP_CONTROL
+   * - top
+     - lines, branches (bar 90%)
+     - not measured
+     - 99.6%, 99.7%
+   * - slice
+     - mutants, all modules (bar 26 of 30)
+     - 29 of 30
+     - AFTER_SLICE_ALL
+   * - slice
+     - mutants, control (bar 70% of those not proved equivalent)
+     - 4 of 6
+     - AFTER_SLICE_CONTROL
+   * - slice
+     - lines, branches (bar 90%)
+     - not measured
+     - 100%, 100%
+
+Each survivor was answered with a check in the run that fits it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - check that catches it
+   * - low saturation of a tap accumulator returns the wrong limit
+       (``eq_tap_update``); Booth digit 2 lost in the derotation
+       (``eq_slice_derotate``)
+     - ``freeze``: every accumulator clamped at both limits, bit for bit
+   * - wake of the slices one cycle short, on either path into it
+       (``eq_clock_control``)
+     - ``sleep``: wake length against a sleep cleared during the drain
+   * - a write of one ``INIT_TAP`` also lands in another one in the
+       ``cfg_clk`` copy (``eq_config``)
+     - ``reset_lengths``: every register read back after each reset sweep
+   * - the slice's valid pipeline not cleared by its reset (``eq_slice``)
+     - slice bench: no valid output after a 24-cycle reset
+
+These survivors cannot be caught at the ports, for the reasons given:
+
+- ``eq_carrier_phase``, bit 0 of the rotating CORDIC's angle stuck at 0 in
+  its sign test. The sign of a two's complement value does not depend on
+  bit 0, so the result never changes.
+- ``eq_window_builder``, the column data loaded in cycles without a block.
+  That data only travels with a low valid bit, and the symbol output holds
+  its last block while no block is valid. The enable only saves toggling.
+- ``eq_sample_fifo``, the reset value of one read pointer synchronizer flop
+  inverted. The wrong value lasts only through the write side's reset and
+  the first cycle after it, while the write side still holds its pointer
+  for the running flag's synchronizer.
+
+The one branch that no run reaches is the wake's own test of
+``CONTROL.sleep`` in ``eq_clock_control``: sleep set again during the four
+cycles of a wake. A second ``CONTROL`` write lands only after a whole
+request and acknowledge handshake, which takes longer than the wake.
 
 Checks not made
 ---------------
@@ -200,8 +314,8 @@ Checks not made
   over 0 to 96 words. Only "no word sent before the release reaches a
   window" is checked.
 - Configuration writes land at a cycle that the ports do not show. The
-  landing is searched, and only the freeze and lift pair is pinned against
-  each other.
+  landing is searched, and only the freeze and lift pair and the writes of
+  a sleep and its wake are pinned against each other.
 - ``x_first`` is read at reset and at each load. Every bench write of
   ``CONTROL.x_first`` is followed by ``load_taps``, so a design that applied
   it at once would pass.

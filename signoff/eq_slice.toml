@@ -41,3 +41,10 @@ output_pct = [0, 80]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
+
+# The slice's own valid pipeline across a reset of the shortest internal
+# length, which the top's bench cannot show for one slice alone.
+[[extra_bench]]
+top = "eq_slice_tb"
+files = ["tb/eq_slice_tb.sv"]
+plusargs = ["+test=valid"]
