@@ -1,4 +1,4 @@
-include = "signoff/mindoro_eq.limits.toml"
+include = ["signoff/mindoro_eq.limits.toml", "signoff/mindoro_eq.bumps.toml"]
 design = "designs/mindoro_eq.json"
 
 [files]
