@@ -71,6 +71,9 @@ The distance between the starts of the two gaps is the latency from window to
 port, and the second gap is as long as the time between the writes. A full
 sleep stops the symbols for the time between its writes, that latency and
 exactly the four edges of the wake. Both full sleeps must give the same stop.
+The specification leaves it free whether the outputs in flight are used after
+such a return. If none were, the latency could not be measured this way, and
+the run fails with a message that says so.
 
 Clocks
 ~~~~~~
@@ -228,11 +231,8 @@ Mutants and coverage
 
 The sign-off command draws mutants from the RTL and runs every run against
 each one. The figures below come from ``--only mutants`` and
-``--only coverage`` runs of both configurations on the RTL with one change:
-``eq_config`` writes each initial tap through a constant index. With the
-variable offset, the netlist that the mutants check simulates keeps only
-the first byte of every ``INIT_TAP`` write, so the check stops before its
-first mutant.
+``--only coverage`` runs of both configurations on the current RTL, before
+and after the checks listed further down were added to the bench.
 
 .. list-table::
    :header-rows: 1
@@ -244,11 +244,11 @@ first mutant.
    * - top
      - mutants, all modules (bar 26 of 30)
      - 26 of 30
-     - AFTER_TOP_ALL
+     - 27 of 30
    * - top
      - mutants, control (bar 14 of 20)
      - 17 of 20
-     - AFTER_TOP_CONTROL
+     - 20 of 20
    * - top
      - lines, branches (bar 90%)
      - not measured
@@ -256,15 +256,21 @@ first mutant.
    * - slice
      - mutants, all modules (bar 26 of 30)
      - 29 of 30
-     - AFTER_SLICE_ALL
+     - 30 of 30
    * - slice
      - mutants, control (bar 70% of those not proved equivalent)
      - 4 of 6
-     - AFTER_SLICE_CONTROL
+     - 6 of 6, with the slice bench
    * - slice
      - lines, branches (bar 90%)
      - not measured
      - 100%, 100%
+
+An extra bench does not count at a release. There the slice's control figure
+is that of the top-level bench alone, 4 of 6, below its bar: with the mutant
+in one slice only, its stale ``symbol_valid`` after a short reset never
+reaches the ports, because the top takes a block only when all eight slices
+are valid and the other seven were reset.
 
 Each survivor was answered with a check in the run that fits it:
 
