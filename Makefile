@@ -139,7 +139,7 @@ handoff-eq_slice: gds-eq_slice views-eq_slice
 ci:
 	$(PYTHON) model/test_model.py
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/ci/$$level.function || exit 1; \
+	    signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/ci/$$level.function || exit 1; \
 	done
 	$(MAKE) check-eq_slice targets-eq_slice equiv-eq_slice
 	signoff run signoff/eq_slice.toml --early $(BUILD)/eq_slice/place.def --out $(BUILD)/ci/eq_slice.early
