@@ -18,6 +18,10 @@ PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 # a slice may have, so that the builder spends none on data paths.
 CTS_OPTIONS = -max_skew 50
 
+# Settings of the place-and-route tool that a level's scripts source on the
+# opened design (TOOL_HOOKS)
+PNR_HOOKS = tools/layout_hooks.tcl
+
 # Checks of a placed or routed level
 PNR_CHECK = laypnr -no_init -no_splash -threads 1 -exit
 
