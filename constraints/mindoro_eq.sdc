@@ -34,10 +34,18 @@ if {$mode eq "func"} {
 
 # Scan enable
 # Under the flow (scan_enable_free set), scan_en stays free so that the chain links
-# get hold repair under the functional clocks. In shift mode it is timed as an input.
-if {$mode eq "func" && (![info exists ::scan_enable_free] || !$::scan_enable_free)} {
-    # Hold scan_en low in functional mode, which never shifts.
-    set_case_analysis 0 [get_ports scan_en]
+# get hold repair under the functional clocks.
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+    if {$mode eq "func"} {
+        # Hold scan_en low in functional mode, which never shifts.
+        set_case_analysis 0 [get_ports scan_en]
+    } else {
+        # Hold scan_en high in shift mode, in which every flop takes its scan
+        # input, as the slice's constraints do. The three domains' trees then
+        # meet only on the chains, which stay inside one domain, and not on the
+        # data paths of the crossings, which shift mode never uses.
+        set_case_analysis 1 [get_ports scan_en]
+    }
 }
 
 # Loads and drivers

@@ -3,7 +3,7 @@ design = "designs/mindoro_eq.json"
 
 [files]
 synth = "build/mindoro_eq/synth.v"
-def = "build/mindoro_eq/final.def"
+def = "build/mindoro_eq/eco.def"
 gds = "build/mindoro_eq/final.gds"
 
 [[mode]]

@@ -110,6 +110,68 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites_left $site_width
 }
 
+# Cut rows out of a box
+# A row that crosses the box keeps its parts west and east of it, so that no tap
+# or end cap lands under the blockage there.
+proc cut_rows_across {west south east north} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set west [expr {round($west * $dbu)}]
+    set east [expr {round($east * $dbu)}]
+    set south [expr {round($south * $dbu)}]
+    set north [expr {round($north * $dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $south || [$box yMin] >= $north} continue
+        if {[$box xMax] <= $west || [$box xMin] >= $east} continue
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set y [$box yMin]
+        set row_west [$box xMin]
+        set row_east [$box xMax]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($west - $row_west) / $site_width}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_west $y $orient HORIZONTAL $west_sites $site_width
+        }
+        set first [expr {int(ceil(double($east - $row_west) / $site_width))}]
+        set east_sites [expr {($row_east - $row_west) / $site_width - $first}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site [expr {$row_west + $first * $site_width}] $y $orient \
+                HORIZONTAL $east_sites $site_width
+        }
+    }
+}
+
+# Put the slice clock pins on M6 tracks
+# The clk pin is a minimum-width M6 shape at the slice's west edge, which the
+# router reaches only along an M6 track. The row pitch is no multiple of the M6
+# pitch, so each row of slices moves by up to half a track pitch to bring its
+# pins onto the nearest track.
+set clock_pin_y 0
+foreach pin [[[$block findInst u_slice_0] getMaster] getMTerms] {
+    if {[$pin getName] eq "clk"} {
+        set clock_pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+    }
+}
+set m6_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY]
+proc onto_track {row_y pin_offset tracks} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pin [expr {round($row_y * $dbu) + $pin_offset}]
+    set best [lindex $tracks 0]
+    foreach track $tracks {
+        if {abs($track - $pin) < abs($best - $pin)} {
+            set best $track
+        }
+    }
+    expr {($best - $pin_offset) / double($dbu)}
+}
+set north_row_y [onto_track $north_row_y $clock_pin_y $m6_tracks]
+set south_row_y [onto_track $south_row_y $clock_pin_y $m6_tracks]
+puts [format "floorplan: slice rows at %.3f and %.3f um" $south_row_y $north_row_y]
+
 # Place the slices
 # Slice j sits in column j/2 and row j%2, row 0 to the north, all in R0.
 for {set j 0} {$j < 8} {incr j} {
@@ -121,8 +183,11 @@ for {set j 0} {$j < 8} {incr j} {
 
 # Keep logic out of the channels
 # The channels carry the south row's port drops, the clock trunk and a few
-# control nets. Soft blockages keep global placement out of them, while the
-# trunk buffers and repair buffers may still stand there.
+# control nets. A soft blockage keeps global placement out of the middle
+# channel, while the clock cluster, trunk buffers and repair buffers may still
+# stand there. The vertical channels beside the slices take no cells at all:
+# repair buffers there pulled the south row's port wires off M7 into the
+# channels, which then overflowed in global routing.
 set array_west $west_width
 set array_east [expr {$west_width + $array_width}]
 set south_top [expr {$south_row_y + $slice_height}]
@@ -130,7 +195,11 @@ create_blockage -soft -region [list $array_west $south_top $array_east $north_ro
 for {set column 0} {$column < 3} {incr column} {
     set channel_west [expr {$west_width + $column * $column_pitch + $slice_width}]
     set channel_east [expr {$west_width + ($column + 1) * $column_pitch}]
-    create_blockage -soft -region [list $channel_west $south_row_y $channel_east [expr {$north_row_y + $slice_height}]]
+    foreach row_y [list $south_row_y $north_row_y] {
+        set top [expr {$row_y + $slice_height}]
+        create_blockage -region [list $channel_west $row_y $channel_east $top]
+        cut_rows_across $channel_west $row_y $channel_east $top
+    }
 }
 
 # Keep the south band for the feeder and the symbol bus

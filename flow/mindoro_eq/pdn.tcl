@@ -94,6 +94,24 @@ foreach layer_name {M1 M2 M3 M4 M5 M6} {
     lappend margins [odb::dbObstruction_create $block $layer 0 $keepout $keepout [expr {$keepout + $border}]]
 }
 
+# Keep the slice clock entries clear
+# A slice's clk pin sits on M6 at its west edge, where the clock can reach it only
+# along M6 from the west, and a top M6 strap with its stacks runs at just that
+# height in every channel. For the grid alone, a box 3 um long west of each pin is
+# barred on M5 to M8, which leaves the clock wire room to drop onto M6.
+set entry [expr {round(3.0 * $dbu)}]
+set half_height [expr {round(0.6 * $dbu)}]
+for {set j 0} {$j < 8} {incr j} {
+    set slice [$block findInst u_slice_$j]
+    lassign [[$slice findITerm clk] getAvgXY] found pin_x pin_y
+    set west [[$slice getBBox] xMin]
+    foreach layer_name {M5 M6 M7 M8} {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        lappend margins [odb::dbObstruction_create $block $layer [expr {$west - $entry}] \
+            [expr {$pin_y - $half_height}] $west [expr {$pin_y + $half_height}]]
+    }
+}
+
 pdngen
 
 foreach margin $margins {

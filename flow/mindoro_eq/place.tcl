@@ -5,6 +5,7 @@ source flow/common/scan.tcl
 source flow/mindoro_eq/trunk.tcl
 source flow/mindoro_eq/scan.tcl
 open_stage pdn
+apply_tool_hooks
 read_constraints
 bar_cells
 

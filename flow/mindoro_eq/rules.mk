@@ -1,6 +1,7 @@
 # Top-level targets
 
-TOP_SCRIPTS = flow/mindoro_eq/setup.tcl flow/mindoro_eq/trunk.tcl flow/mindoro_eq/bumps.tcl flow/mindoro_eq/scan.tcl
+TOP_SCRIPTS = flow/mindoro_eq/setup.tcl flow/mindoro_eq/trunk.tcl flow/mindoro_eq/bumps.tcl flow/mindoro_eq/scan.tcl \
+	$(PNR_HOOKS)
 SLICE_VIEWS_DIR = $(BUILD)/eq_slice
 SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS_DIR)/,eq_slice.lef eq_slice_slow.lib eq_slice_fast.lib eq_slice_insertion.txt)
 
@@ -17,10 +18,11 @@ mindoro_eq_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR
 define top_rule
 .PHONY: $(1)-mindoro_eq
 $(1)-mindoro_eq: $($(1)_after)-mindoro_eq
-	$$(call run_stage,mindoro_eq,$(1),$$(BUILD)/mindoro_eq/$($(1)_after).digest $$(COMMON) $$(TOP_SCRIPTS) $$(SLICE_VIEW_FILES) flow/mindoro_eq/$(1).tcl constraints/mindoro_eq.sdc,SLICE_VIEWS=$$(SLICE_VIEWS_DIR) $$(call pnr_command,mindoro_eq,$(1)))
+	$$(call run_stage,mindoro_eq,$(1),$$(BUILD)/mindoro_eq/$($(1)_after).digest $$(COMMON) $$(TOP_SCRIPTS) $$(SLICE_VIEW_FILES) flow/mindoro_eq/$(1).tcl constraints/mindoro_eq.sdc,SLICE_VIEWS=$$(SLICE_VIEWS_DIR) TOOL_HOOKS=$$(PNR_HOOKS) $$(call pnr_command,mindoro_eq,$(1)))
 endef
 ir_after = place
-$(foreach stage,floorplan pdn place ir,$(eval $(call top_rule,$(stage))))
+eco_after = route
+$(foreach stage,floorplan pdn place ir cts route,$(eval $(call top_rule,$(stage))))
 
 # Checks on the placed top
 .PHONY: check-mindoro_eq
@@ -44,3 +46,30 @@ check-floorplan-mindoro_eq: place-mindoro_eq
 .PHONY: early-mindoro_eq
 early-mindoro_eq: place-mindoro_eq
 	signoff run signoff/mindoro_eq.toml --early $(BUILD)/mindoro_eq/place.def --out $(BUILD)/mindoro_eq/early
+
+# Timing ECO on the routed top
+# ECO_SPEF_SLOW and ECO_SPEF_FAST may name a sign-off run's parasitics to repair against.
+.PHONY: eco-mindoro_eq
+eco-mindoro_eq: route-mindoro_eq
+	$(call run_stage,mindoro_eq,eco,$(BUILD)/mindoro_eq/route.digest $(COMMON) $(TOP_SCRIPTS) $(SLICE_VIEW_FILES) flow/mindoro_eq/eco.tcl constraints/mindoro_eq.sdc $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) SLICE_VIEWS=$(SLICE_VIEWS_DIR) TOOL_HOOKS=$(PNR_HOOKS) $(call pnr_command,mindoro_eq,eco))
+
+# Layout stream
+# The ECO's database is the top's last, so its DEF is streamed. The slice's own
+# stream goes in as the drawing of its eight copies. The kit's SRAMs have no
+# drawing, so their cells stay empty and sign-off takes them as black boxes.
+mindoro_eq_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(abspath $(SLICE_VIEWS_DIR)/eq_slice.lef)
+mindoro_eq_GDS = $(abspath $(SLICE_VIEWS_DIR)/final.gds)
+GDS_ALLOW_EMPTY = fakeregfile_64x64 fakeram_256x128
+top_gds_command = klayout -zz -r flow/common/gds.py -rd def=$(BUILD)/mindoro_eq/eco.def \
+	-rd out=$(BUILD)/mindoro_eq/final.gds -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	-rd lefs="$(CELL_LEFS) $(mindoro_eq_LEFS)" -rd cells="$(CELL_GDS) $(mindoro_eq_GDS)" \
+	-rd empty="$(GDS_ALLOW_EMPTY)"
+
+.PHONY: gds-mindoro_eq
+gds-mindoro_eq: eco-mindoro_eq
+	$(call run_stage,mindoro_eq,gds,$(BUILD)/mindoro_eq/eco.digest $(SLICE_VIEWS_DIR)/final.gds flow/common/gds.py,$(top_gds_command))
+
+# Hand-off of the top
+.PHONY: handoff-mindoro_eq
+handoff-mindoro_eq: gds-mindoro_eq

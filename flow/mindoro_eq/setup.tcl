@@ -31,3 +31,12 @@ proc set_supply_layer_rc {} {
 # M8 and M9 carry only the supply mesh.
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Apply the tool's own settings
+# TOOL_HOOKS names a script of settings of the place-and-route tool, which the
+# stages from placement on run on the opened design.
+proc apply_tool_hooks {} {
+    if {[info exists ::env(TOOL_HOOKS)] && $::env(TOOL_HOOKS) ne ""} {
+        uplevel #0 [list source $::env(TOOL_HOOKS)]
+    }
+}

@@ -329,7 +329,21 @@ proc insert_trunk {gates root geometry {feeder_cell BUFx16f_ASAP7_75t_L} {branch
     for {set j 0} {$j < 8} {incr j} {
         set plan [branch_plan $geometry $j]
         set pin [[$block findInst u_slice_$j] findITerm clk]
-        set lane_buffer [buffer_pins trunk_slice_${j}_lane $branch_cell {*}[dict get $plan lane] [list $pin]]
-        buffer_pins trunk_slice_${j}_pair $branch_cell {*}[dict get $plan pair] [list [$lane_buffer findITerm A]]
+        lassign [dict get $plan lane] lane_x lane_y
+        lassign [dict get $plan pair] pair_x pair_y
+        set lane_buffer [buffer_pins trunk_slice_${j}_lane $branch_cell \
+            $lane_x [expr {$lane_y + [node_offset $j 2]}] [list $pin]]
+        buffer_pins trunk_slice_${j}_pair $branch_cell \
+            $pair_x [expr {$pair_y + [node_offset $j 4]}] [list [$lane_buffer findITerm A]]
     }
+}
+
+# Row offset of a branch buffer at a shared node
+# Two branches share each lane node and four each pair node, so their buffers
+# stand in separate rows, two rows apart, around the node. The north slice of a
+# column takes the northern row.
+proc node_offset {j sharing} {
+    set row 0.27
+    set position [expr {$sharing == 2 ? 1 - $j % 2 : 3 - $j % 4}]
+    expr {($position - ($sharing - 1) / 2.0) * 2 * $row}
 }
