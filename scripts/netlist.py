@@ -308,11 +308,21 @@ def read_cell_ports(paths):
     for path in paths:
         text = COMMENTS.sub(" ", open_text(path))
         for match in re.finditer(r"\bmodule\s+(\S+)\s*(\((.*?)\))?\s*;(.*?)\bendmodule\b", text, re.DOTALL):
-            name, body = match.group(1), match.group(4)
+            name, header, body = match.group(1), match.group(3) or "", match.group(4)
             directions = {}
             for declaration in re.finditer(r"\b(input|output|inout)\b\s*(?:reg|wire)?\s*(\[[^\]]*\])?\s*([^;]+);", body):
                 for port in declaration.group(3).split(","):
                     directions[port.strip()] = declaration.group(1)
+
+            # Read ports declared in the header, as the project's macro models do
+            direction = None
+            for item in header.split(","):
+                ansi = re.match(r"\s*(?:(input|output|inout)\b)?\s*(?:reg|wire|logic)?\s*(?:\[[^\]]*\])?\s*(\w+)\s*$", item)
+                if ansi is None:
+                    continue
+                direction = ansi.group(1) or direction
+                if direction is not None:
+                    directions[ansi.group(2)] = direction
             cells[name] = directions
     return cells
 
