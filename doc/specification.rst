@@ -563,9 +563,32 @@ Status bits of the ``adc_clk`` side reach the ``dsp_clk`` side through
 Floorplan
 ---------
 
-The top outline is 1.6:1, long along north and south, about 425 by 265 um at
-the trial estimate. The final outline follows from the slice area at 60%
-utilization.
+The top outline is 1.6:1, long along north and south. It follows from the
+slice outline, which follows from the slice's area at 60% utilization.
+
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+
+   * - step
+     - value
+   * - slice cells after synthesis, ``TAPS = 5``
+     - 28,883 (2,795 registers)
+   * - slice cell area with every flop as its scan flop
+     - 4,256 um\ :sup:`2`
+   * - slice core at 60% utilization, height to width 93/68
+     - 72.036 x 98.550 um (4,256 / 0.60 = 7,093 um\ :sup:`2`,
+       rounded up to whole sites and rows)
+   * - slice die, with a 1.08 um margin for pin access
+     - 74.196 x 100.710 um
+   * - slice pitch, with channels of about 10 um
+     - 84.240 x 110.160 um (channels 10.044 and 9.450 um)
+   * - top height: south band, two slice rows and their channel, north band
+     - 15.120 + 2 x 100.710 + 9.450 + 56.970 = 282.960 um
+   * - top width, 1.6 times the height
+     - 452.736 um = 70.416 (west) + 4 x 74.196 + 3 x 10.044 + 55.404 (east)
+
+The sizes come from the synthesized slice of the frozen RTL and from the
+floorplan scripts, which print them on every run (Mindoro-EQ floorplan).
 
 ::
 

@@ -65,3 +65,24 @@ load_ff = 10
 scheme = "reset"
 from = ["dsp_rst_n", "adc_rst_n", "cfg_rst_n"]
 reason = "outside reset pins, synchronized in their own domain by eq_reset_sync"
+
+# Toggles, Gray pointers and running flags, each through a two-flop
+# synchronizer of the receiving domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_control.notice_register", "u_config.ack_toggle", "u_config.request_toggle", "u_sample_fifo.clear_toggle", "u_sample_fifo.read_pointer_gray", "u_sample_fifo.read_running"]
+reason = "configuration request and acknowledge toggles, the dsp reset notice, the FIFO read pointer in Gray code, the read side's running flag and the status clear toggle"
+
+# The dsp_clk synchronizers are cleared by the internal dsp reset, which is
+# the synchronized pin delayed by the reset sequence, not the pin itself.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.write_pointer_gray", "u_sample_fifo.write_running", "u_sample_fifo.overflow"]
+gated_by = ["u_clock_control.reset_register"]
+reason = "FIFO write pointer in Gray code, the write side's running flag and the sticky overflow bit, into dsp_clk"
+
+# Held configuration fields and read data
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.ack_data", "u_config.request_address", "u_config.request_data", "u_config.request_write"]
+reason = "held for the whole handshake and sampled only in the cycle after the synchronized toggle shows the change"
