@@ -64,8 +64,8 @@ reference model (Mindoro-EQ reference model, Cases).
      - serious
      - enable flops are balanced leaves of the top tree beside the gates;
        the clock-gating check absorbs the difference
-     - top sign-off timing (gating slack, clock skew) and the trunk plan;
-       not yet run
+     - the top's sign-off timing (gating checks) and ``clock_targets`` on
+       the routed top: enable slacks of 436 to 489 ps, block skew 76.1 ps
    * - R7
      - After sleep the FIFO sits full, so the first windows after wake are
        stale, and each later phase slip drops a word unflagged.
@@ -80,7 +80,8 @@ reference model (Mindoro-EQ reference model, Cases).
      - serious
      - at most 300 ps from the pin to a slice port and 230 ps inside a
        slice, LVT clock buffers on M6 and M7
-     - the insertion and trunk scripts after the clock tree; not yet run
+     - ``clock_targets`` on the routed top: 289 to 295 ps to the slice
+       ports and 529.5 ps to the worst sink at SS
    * - R9
      - The plan's slice ports carry no radius, yet each slice forms
        ``e = R2 - |y|^2``.
@@ -123,7 +124,7 @@ reference model (Mindoro-EQ reference model, Cases).
    * - R14
      - A ``dsp_clk`` reset reaches the configuration side two ``cfg_clk``
        cycles late, so a read accepted in between is cleared in the
-       ``dsp_clk`` logic, and the configuration unit waits for ever.
+       ``dsp_clk`` logic, and the configuration unit waits forever.
      - serious
      - the ``dsp_clk`` side notifies the configuration side 16 cycles
        before its internal reset, ``cfg_in_ready`` falls, and an unanswered

@@ -49,3 +49,13 @@ page give the cause and the outcome of each run that decided something.
      - 0
      - 0
      - 4,594.7
+   * - `mindoro_eq sign-off 1 <mindoro_eq_signoff_1.rst>`_
+     - ``mindoro_eq``
+     - 97d9e18 (flow), 464e9c0 (RTL)
+     - routed, ECO, whole sign-off run
+     - -0.3 (flow), met in sign-off
+     - -0.3 (flow)
+     - -510 (shift), +8.6 (func, flow)
+     - 0
+     - 0 router violations
+     - top cells and slices
