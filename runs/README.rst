@@ -59,3 +59,33 @@ page give the cause and the outcome of each run that decided something.
      - 0
      - 0 router violations
      - top cells and slices
+   * - `mindoro_eq channels <mindoro_eq_channels.rst>`_
+     - ``mindoro_eq``
+     - 97d9e18 (flow as committed)
+     - global route, overflow
+     - +12.9 (placement)
+     - 0
+     - not repaired
+     - 8% of the die, 153% at worst
+     - not routed
+     - not counted
+   * - `mindoro_eq clock pins <mindoro_eq_clock_pins.rst>`_
+     - ``mindoro_eq``
+     - 97d9e18 (flow as committed)
+     - global route; detailed route refused (no access to four slice clk pins)
+     - -38.5
+     - -38.5
+     - +5.4
+     - 0
+     - not routed
+     - not counted
+   * - `mindoro_eq route <mindoro_eq_route.rst>`_
+     - ``mindoro_eq``
+     - 97d9e18 (flow as committed)
+     - routed, ECO, GDS; sign-off slack, electrical, clocks
+     - +2.1 (sign-off), -0.3 (flow)
+     - 0 (sign-off), -0.3 (flow)
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0
+     - 7,863.2 (top cells, taps and fill aside)
