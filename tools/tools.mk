@@ -32,6 +32,15 @@ SIM_THREADS = 4
 SIM = poppy sim --threads $(SIM_THREADS) --top {top} -f {files}
 SIM_NETLIST = -nospecify
 SIM_ACTIVITY = --activity {saif} --activity-scope {scope} --activity-from {start} -timeout {end}
+# Random start of a netlist's registers, for benches whose design has registers without a
+# reset (scan flops): every sequential table (the kit's flops and latches) starts at a
+# random 0 or 1 drawn from {seed}, while the nets, the bench and the macros' memories stay
+# four-state. The scripts also fill {module} (the design's top) and {scope} (its instance),
+# for a simulator that bounds the start by those; with this one the bench has no tables.
+# The simulator's trial two-state run of the design alone gives the same figures but leaves
+# no X in the design and runs on one thread (the power check took 22 min against 2.5 min):
+#   --two-state=random:{seed} --two-state-module {module}
+SIM_RANDOM_START = -initreg random:{seed}
 
 # Equivalence of a level's netlist with its RTL
 # scan_en is held low and the scan outputs leave both sides, so the proof covers the
