@@ -6,9 +6,11 @@ CHECK_PYTHON = cd $(CURDIR) && $(PYTHON) scripts
 # Netlists and parasitics of each level
 CHECK_NETLIST ?= final
 SLICE_NETLIST = $(BUILD)/eq_slice/$(CHECK_NETLIST).v
-TOP_NETLIST = $(BUILD)/mindoro_eq/$(CHECK_NETLIST).v
+# The top's last netlist is its ECO's.
+TOP_STAGE = $(if $(filter final,$(CHECK_NETLIST)),eco,$(CHECK_NETLIST))
+TOP_NETLIST = $(BUILD)/mindoro_eq/$(TOP_STAGE).v
 SLICE_SPEF ?= $(BUILD)/eq_slice/route.spef
-TOP_SPEF ?= $(BUILD)/mindoro_eq/route.spef
+TOP_SPEF ?= $(BUILD)/mindoro_eq/eco.spef
 MACRO_MODELS = rtl/macros/fakeregfile_64x64.v rtl/macros/fakeram_256x128.v
 
 # Stop when the tools' make include lacks a command
@@ -55,13 +57,16 @@ check-xcheck:
 
 # Gated-idle power against full load
 # With CHECK_NETLIST=synth the parasitics are left out and the figures are estimates.
+# The netlist's flops start at random (SIM_RANDOM_START), since the scan flops have no reset.
 POWER_PARASITICS = $(if $(filter final,$(CHECK_NETLIST)),--top-spef $(TOP_SPEF) --slice-spef $(SLICE_SPEF))
 check-idle-power:
 	$(call require,SIM)
 	$(call require,SIM_ACTIVITY)
+	$(call require,SIM_RANDOM_START)
 	@mkdir -p $(CHECKS)
 	$(CHECK_PYTHON)/idle_power.py --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
 	    $(POWER_PARASITICS) --simulator '$(SIM)' --netlist-options='$(SIM_NETLIST)' \
+	    --random-start='$(SIM_RANDOM_START)' \
 	    --activity-options='$(SIM_ACTIVITY)' --pnr '$(PNR_CHECK)' --platform $(PLATFORM_DIR) \
 	    --work $(CHECKS)/idle_power 2>&1 | tee $(CHECKS)/idle_power.log
 
@@ -109,6 +114,7 @@ checks-damaged:
 	$(call expect_failure,$(CHECK_PYTHON)/xcheck.py --simulator '$(SIM)' --work $(CHECKS)/damaged/xcheck --damage,xcheck,power-up cfg_out_valid known) \
 	$(call expect_failure,$(CHECK_PYTHON)/idle_power.py --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
 	    $(POWER_PARASITICS) --simulator '$(SIM)' --netlist-options='$(SIM_NETLIST)' \
+	    --random-start='$(SIM_RANDOM_START)' \
 	    --activity-options='$(SIM_ACTIVITY)' --pnr '$(PNR_CHECK)' --platform $(PLATFORM_DIR) \
 	    --work $(CHECKS)/damaged/idle_power --damage,idle_power,gated idle against full load) \
 	$(call expect_failure,$(CHECK_PYTHON)/clock_targets.py --slice-netlist $(SLICE_NETLIST) \

@@ -164,6 +164,10 @@ def main():
     parser.add_argument("--slice-spef", help="parasitics of the slice")
     parser.add_argument("--simulator", required=True, help="simulator command, with {top} and {files}")
     parser.add_argument("--netlist-options", default="", help="simulator options for a netlist")
+    parser.add_argument("--random-start", default="",
+                        help="simulator options that start the netlist's registers at random 0 or 1,"
+                             " with {seed} and optionally {module} and {scope}")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the random start")
     parser.add_argument("--activity-options", required=True,
                         help="simulator options for an activity window, with {saif}, {scope}, {start} and {end}")
     parser.add_argument("--pnr", required=True, help="command that runs a Tcl script in the timer")
@@ -223,13 +227,32 @@ def main():
     files += includes + bench_files + [f"-v {path}" for path in model_paths(args.platform)]
     (work / "files.f").write_text("\n".join(files) + "\n")
 
+    # Start the netlist's registers at random
+    # Flops without a reset (the scan flops) start unknown in four states, and the bench
+    # stops on an unknown output. The random start draws them at 0 or 1 like the silicon's;
+    # it acts on the sequential tables, which only the kit's cells hold, so the bench stays
+    # four-state.
+    start_options = ""
+    if args.random_start:
+        try:
+            start_options = args.random_start.format(seed=args.seed, module=TOP, scope=f"{bench_top}.{DUT}")
+        except (KeyError, IndexError) as error:
+            stop(tally, "random start template", f"no field {error}")
+        tables = [name for name in packages + bench_files + [str(ROOT / name) for name in MACRO_MODELS]
+                  if re.search(r"^\s*primitive\b", Path(name).read_text(), re.M)]
+        if tables:
+            stop(tally, "random start", "tables outside the kit's cells would start at random too: " + ", ".join(tables))
+        tally.note(f"the netlist's flops and latches start at random 0 or 1 (seed {args.seed}): {start_options}")
+    else:
+        tally.note("no random start: registers without a reset start unknown")
+
     power = {}
     for test, (start_figure, end_figure) in RUNS.items():
 
         # Run the bench whole for its window
         log = work / f"{test}.log"
         try:
-            command = simulation(args.simulator, bench_top, work / "files.f", args.netlist_options)
+            command = simulation(args.simulator, bench_top, work / "files.f", args.netlist_options, start_options)
         except ValueError as error:
             stop(tally, "simulator template", str(error))
         code = run(command + [f"+test={test}"], log, args.timeout, cwd=ROOT,
@@ -316,7 +339,8 @@ def main():
     # Compare idle with full load
     if "workload" in power and "idle" in power and power["workload"] > 0:
         ratio = 100.0 * power["idle"] / power["workload"]
-        source = "final netlists with parasitics" if with_parasitics else "netlists without parasitics"
+        source = "netlists with parasitics" if with_parasitics else "netlists without parasitics"
+        source += f", random start seed {args.seed}" if start_options else ""
         tally.check("gated idle against full load", ratio <= LIMIT_PCT,
                     f"{ratio:.1f}% (limit {LIMIT_PCT:g}%), SS 0.63 V 100 C, {source}")
     else:
