@@ -9,6 +9,37 @@ bar_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# Take the repeaters off the scan clock
+# Placement left scan_clk to the repair, a chain of small buffers and inverters
+# that reached the dsp_clk root mux 400 ps after the adc_clk one. The clock
+# stage builds its tree anew below.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_sinks {}
+set repeaters {}
+set nets [list $scan_net]
+while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        if {[is_repeater [$inst getMaster]]} {
+            lappend repeaters $inst
+            lappend nets [[$inst findITerm Y] getNet]
+        } else {
+            lappend scan_sinks $pin
+        }
+    }
+}
+foreach pin $scan_sinks {
+    $pin disconnect
+    $pin connect $scan_net
+}
+foreach inst $repeaters {
+    odb::dbNet_destroy [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+}
+puts "cts: [llength $repeaters] repeaters taken off scan_clk ahead of [llength $scan_sinks] root muxes"
+
 # Build the dsp_clk trunk
 # Feeder, root buffer and the eight slice branches at their planned places.
 set gates [find_regional_gates]
@@ -195,16 +226,19 @@ puts [format "cts: slice clk pins %.1f to %.1f ps, slice registers about %.1f ps
 # Buffers go in at the root of the tree, one at a time, while each brings its mean
 # arrival nearer the target. A buffer that overshoots further than the gap it
 # closed is taken out again.
-proc delay_tree {net target} {
+proc delay_tree {net target {tree ""} {cell BUFx4_ASAP7_75t_L}} {
     set block [ord::get_db_block]
-    set mean [lindex [tree_arrival $net] 0]
+    if {$tree eq ""} {
+        set tree $net
+    }
+    set mean [lindex [tree_arrival $tree] 0]
     set count 0
-    while {$mean < $target} {
+    while {$mean < $target && $count < 40} {
         set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
-        set name [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+        set name [get_full_name [insert_buffer -buffer_cell $cell -load_pins $loads \
             -buffer_name tree_delay -net_name tree_delay]]
         estimate_parasitics -placement
-        set next [lindex [tree_arrival $net] 0]
+        set next [lindex [tree_arrival $tree] 0]
         if {$next - $target > $target - $mean} {
             set buffer [$block findInst $name]
             set input [[$buffer findITerm A] getNet]
@@ -223,7 +257,7 @@ proc delay_tree {net target} {
         set mean $next
         incr count
     }
-    set mean [lindex [tree_arrival $net] 0]
+    set mean [lindex [tree_arrival $tree] 0]
     puts [format "cts: %d delay buffers on %s, mean arrival %.1f ps against %.1f ps" $count [$net getName] \
         $mean $target]
 }
@@ -238,6 +272,75 @@ delay_tree $history_net $ungated_mean
 detailed_placement
 estimate_parasitics -placement
 
+# Build the scan clock's tree
+# In shift mode scan_clk reaches every register through the three root muxes and
+# the functional trees behind them. A feeder beside the dsp_clk one carries it to
+# that root mux, and the adc_clk and cfg_clk muxes get branches of their own,
+# which are delayed until their registers arrive with the ungated dsp_clk ones,
+# since in shift mode the three domains share one clock. scan_clk is made a
+# clock and scan_mode held high for this alone.
+# The muxes' dont_touch is lifted while their scan inputs are wired anew.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_case_analysis 1 [get_ports scan_mode]
+set scan_pins [dict create]
+foreach pin $scan_sinks {
+    regexp {u_(\w+)_mux} [[$pin getInst] getName] -> domain
+    dict set scan_pins $domain $pin
+    [$pin getInst] setDoNotTouch 0
+}
+set feeder [feeder_plan $geometry]
+set row 0.27
+lassign [dict get $feeder corner] corner_x corner_y
+set scan_corner [buffer_pins scan_feed_corner BUFx16f_ASAP7_75t_L $corner_x [expr {$corner_y + 2 * $row}] \
+    [list [dict get $scan_pins dsp] [dict get $scan_pins cfg]]]
+lassign [dict get $feeder middle] middle_x middle_y
+set scan_middle [buffer_pins scan_feed_middle BUFx16f_ASAP7_75t_L $middle_x [expr {$middle_y + 2 * $row}] \
+    [list [$scan_corner findITerm A]]]
+lassign [dict get $feeder first] first_x first_y
+buffer_pins scan_feed_pin BUFx16f_ASAP7_75t_L [expr {$first_x + 1.5}] [expr {$first_y + 2 * $row}] \
+    [list [$scan_middle findITerm A] [dict get $scan_pins adc]]
+detailed_placement
+estimate_parasitics -placement
+foreach domain {adc cfg} {
+    set pin [dict get $scan_pins $domain]
+    lassign [pin_centre $pin] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [[$pin getInst] getName]/B1] \
+        -location [list [expr {$x - 2.0}] $y] -buffer_name scan_${domain}_branch -net_name scan_${domain}_branch
+}
+detailed_placement
+estimate_parasitics -placement
+set scan_target [lindex [tree_arrival $top_net] 0]
+foreach domain {adc cfg} tree [list $adc_net $cfg_net] {
+    delay_tree [[dict get $scan_pins $domain] getNet] $scan_target $tree BUFx2_ASAP7_75t_L
+}
+detailed_placement
+estimate_parasitics -placement
+foreach domain {adc cfg} tree [list $adc_net $cfg_net] {
+    puts [format "cts: in shift mode the %s_clk registers arrive at %.1f ps, the ungated dsp_clk ones at %.1f ps" \
+        $domain [lindex [tree_arrival $tree] 0] [lindex [tree_arrival $top_net] 0]]
+}
+delete_clock [get_clocks scan_clk]
+set_case_analysis 0 [get_ports scan_mode]
+foreach pin $scan_sinks {
+    [$pin getInst] setDoNotTouch 1
+}
+
+# Keep the scan clock's cells
+set scan_cells {}
+set scan_tree_nets [list $scan_net]
+for {set index 0} {$index < [llength $scan_tree_nets]} {incr index} {
+    foreach pin [[lindex $scan_tree_nets $index] getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isInputSignal] && [is_repeater [$inst getMaster]]} {
+            lappend scan_cells [$inst getName]
+            lappend scan_tree_nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+set_dont_touch [get_cells $scan_cells]
+set_dont_touch [get_nets [lmap net $scan_tree_nets { $net getName }]]
+puts "cts: [llength $scan_cells] cells on the scan clock"
+
 # Report the trees before repair
 foreach net $tree_nets label {ungated tap_update history adc_clk cfg_clk} {
     puts [format "cts: %-10s mean %.1f ps, %.1f to %.1f ps over %d sinks" $label {*}[tree_arrival $net]]
@@ -247,8 +350,10 @@ foreach net $tree_nets label {ungated tap_update history adc_clk cfg_clk} {
 # The port budgets count from the mean clock arrival, so the constraints are read
 # again now that the tree exists.
 set ::clock_tree_built 1
+set_mode func
 read_constraints
 set_propagated_clock [all_clocks]
+add_shift_mode
 estimate_parasitics -placement
 
 # Repair behind the tree
