@@ -4,6 +4,7 @@ source flow/mindoro_eq/setup.tcl
 open_stage route
 apply_tool_hooks
 set ::clock_tree_built 1
+set_mode func
 read_constraints
 set_propagated_clock [all_clocks]
 bar_cells
@@ -13,14 +14,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ECO_SPEF_SLOW and ECO_SPEF_FAST name a sign-off run's parasitics; without them the
 # wires are extracted here.
 if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
-    read_spef -corner slow $::env(ECO_SPEF_SLOW)
-    read_spef -corner fast $::env(ECO_SPEF_FAST)
+    set spef_files [dict create slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)]
 } else {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $results/eco_before.spef
-    read_spef $results/eco_before.spef
+    set spef_files [dict create slow $results/eco_before.spef fast $results/eco_before.spef]
+}
+dict for {corner file} $spef_files {
+    read_spef -corner $corner $file
+    read_spef -name ${corner}_wires $file
 }
 report_stage eco_before
+
+# Time the shift mode too
+add_shift_mode [dict create slow slow_wires fast fast_wires]
+puts [format "eco: both modes before repair, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Repair with the placed cells held
 # Only new and resized cells move in legalization, so the untouched wiring and the
@@ -35,9 +43,15 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -case_ports -slew_margin 10
+
+
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+puts [format "eco: both modes after repair, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+set_mode shift
+report_checks -path_delay min -group_path_count 20 -format end > $results/reports/eco.shift_hold.txt
+set_mode func
 
 # Trade hold padding for setup
 # A setup path that still fails can run through hold buffers that the fast corner

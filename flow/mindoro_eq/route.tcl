@@ -4,8 +4,10 @@ source flow/mindoro_eq/setup.tcl
 open_stage cts
 apply_tool_hooks
 set ::clock_tree_built 1
+set_mode func
 read_constraints
 set_propagated_clock [all_clocks]
+add_shift_mode
 bar_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -54,7 +56,84 @@ report_stage global_route_before_repair
 
 # Repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design -case_ports -slew_margin 10
+
+# Buffer the root muxes' selects
+# scan_mode is held by case analysis in both modes, so the repair takes its
+# inverted copy for a constant and leaves its branches to the far muxes and
+# gates unbuffered. The slew limit holds on them all the same. Each group of
+# loads more than 30 um from the driver gets a buffer of its own at its centre.
+proc buffer_far_loads {net reach} {
+    set driver_xy {}
+    set far {}
+    foreach pin [$net getITerms] {
+        lassign [$pin getAvgXY] found x y
+        set xy [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        if {[$pin isOutputSignal]} {
+            set driver_xy $xy
+        } else {
+            lappend far [list $pin {*}$xy]
+        }
+    }
+    if {$driver_xy eq ""} {
+        return 0
+    }
+    lassign $driver_xy driver_x driver_y
+    set groups {}
+    foreach load $far {
+        lassign $load pin x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex [lindex $groups $index] 0] first first_x first_y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+                lset groups $index [concat [lindex $groups $index] [list $load]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $load]
+        }
+    }
+    foreach group $groups {
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load pin x y
+            lappend pins [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $group]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins \
+            -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+            -buffer_name select_branch -net_name select_branch
+    }
+    return [llength $groups]
+}
+# The muxes' dont_touch is lifted while their select pins are wired anew.
+set muxes [lmap mux [get_cells -hierarchical *_mux.u_mux] { [ord::get_db_block] findInst [get_full_name $mux] }]
+foreach mux $muxes {
+    $mux setDoNotTouch 0
+}
+set select_buffers 0
+set select_nets {}
+foreach mux $muxes {
+    foreach pin_name {A2 B2} {
+        set net [[$mux findITerm $pin_name] getNet]
+        if {[lsearch $select_nets [$net getName]] < 0} {
+            lappend select_nets [$net getName]
+            incr select_buffers [buffer_far_loads $net 30.0]
+        }
+    }
+}
+foreach mux $muxes {
+    $mux setDoNotTouch 1
+}
+puts "route: $select_buffers buffers on the root muxes' selects"
+
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -12,11 +12,20 @@ set macro_lefs [list \
 
 # Read the macro timing views
 # Both SRAM views are typical only, so they serve at every corner and take the
-# wider derate of the constraints.
-foreach corner [dict keys $corners] {
+# wider derate of the constraints. Each corner's files are kept in corner_libs
+# for the scenes of the shift mode in the ECO.
+set corner_libs [dict create]
+foreach {corner tag} $corners {
+    foreach vt $thresholds {
+        dict for {group release} $cell_groups {
+            dict lappend corner_libs $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${release}.lib*]
+        }
+    }
     read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
     read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
     read_liberty -corner $corner $slice_views/eq_slice_$corner.lib
+    dict lappend corner_libs $corner $platform/lib/NLDM/fakeregfile_64x64.lib \
+        $platform/lib/NLDM/fakeram_256x128.lib $slice_views/eq_slice_$corner.lib
 }
 
 # Give M8 and M9 a resistance
@@ -39,4 +48,29 @@ proc apply_tool_hooks {} {
     if {[info exists ::env(TOOL_HOOKS)] && $::env(TOOL_HOOKS) ne ""} {
         uplevel #0 [list source $::env(TOOL_HOOKS)]
     }
+}
+
+# Load the shift mode beside the functional one
+# In shift the three domains share scan_clk, so the first stages of the
+# synchronizers and the reset inputs get hold checks that the functional mode
+# leaves out. With both modes loaded, hold repair pads them without breaking
+# functional setup. spef_names gives each corner's parasitics by read_spef -name;
+# without them the scenes take the estimates. The slices' reset pins are held by
+# the scan bypass in shift, which the timer reports as tied pins of a model.
+proc add_shift_mode {{spef_names {}}} {
+    global corner_libs
+    set_mode shift
+    foreach corner {slow fast} {
+        set options {}
+        if {[dict exists $spef_names $corner]} {
+            set options [list -spef [dict get $spef_names $corner]]
+        }
+        define_scene shift_$corner -mode shift -liberty [dict get $corner_libs $corner] {*}$options
+    }
+    set ::env(SIGNOFF_MODE) shift
+    suppress_message STA 3793
+    read_constraints
+    set_propagated_clock [all_clocks]
+    unset ::env(SIGNOFF_MODE)
+    set_mode func
 }
