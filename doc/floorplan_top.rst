@@ -135,9 +135,17 @@ Power grid
 ----------
 
 The supplies are fed from a bump array on a 35 um pitch, centred on the die,
-with VDD and VSS alternating like a checkerboard. Each bump carries a 16 um pad
-on M9, and sign-off takes the M9 straps under each pad as its feed points
-(``flow/mindoro_eq/ir.tcl`` writes them as ``power.sources``).
+with VDD and VSS alternating like a checkerboard. The array takes every column
+and row whose pad fits on the die, 13 columns by 8 rows, so the outer columns
+stand over the FIFO macros in the west and the history macros in the east.
+Each bump carries a 16 um pad on M9, and sign-off takes each M9 strap under a
+pad as five feed points 3.5 um apart (``flow/mindoro_eq/ir.tcl`` writes them as
+``power.sources``). With 12 columns the outer ones stood 34 um in from the
+edges, and the drop at the FIFO macros was 5.3% on VDD and 5.7% on VSS.
+
+The M6 to M7 cuts of the via stacks are square, at a pitch of 0.114 um. The
+kit's wide via rule between these layers sets its long cuts 34 nm apart, and
+the rule deck asks for 45 nm.
 
 .. list-table::
    :header-rows: 1

@@ -3,20 +3,23 @@
 # Bump array
 # Bumps stand on a 35 um grid centred on the die, VDD and VSS alternating like a
 # checkerboard, so each rail is fed every 49.5 um on the diagonals. Each bump
-# carries a 16 um pad on M9.
+# carries a 16 um pad on M9. The grid takes every column and row whose pad fits
+# on the die, so the outer columns stand over the FIFO macros in the west and
+# the history macros in the east, the densest loads of the top.
 set bump_pitch 35.0
 set bump_pad 16.0
 
 # List the bumps as {net x y}, in microns
 proc top_bumps {} {
     global bump_pitch
+    global bump_pad
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
     set width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
     set height [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
-    set columns [expr {int(floor($width / $bump_pitch))}]
-    set rows [expr {int(floor($height / $bump_pitch))}]
+    set columns [expr {int(floor(($width - $bump_pad) / $bump_pitch)) + 1}]
+    set rows [expr {int(floor(($height - $bump_pad) / $bump_pitch)) + 1}]
     set x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
     set y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
     set bumps {}
@@ -30,7 +33,9 @@ proc top_bumps {} {
 }
 
 # Feed points of one bump on its net's M9 straps
-# Every strap of the net that the pad covers takes one point at the bump's height.
+# The pad's via array joins every strap of the net that it covers over the pad's
+# whole height, so each such strap takes five points, 3.5 um apart, around the
+# bump's height.
 proc bump_feed_points {net x y} {
     global bump_pad
     set block [ord::get_db_block]
@@ -43,8 +48,12 @@ proc bump_feed_points {net x y} {
             set centre [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
             set bottom [expr {[$wire yMin] / double($dbu)}]
             set top [expr {[$wire yMax] / double($dbu)}]
-            if {abs($centre - $x) <= $half && $y >= $bottom && $y <= $top} {
-                lappend points [list $centre $y]
+            if {abs($centre - $x) > $half} continue
+            foreach step {-7.0 -3.5 0.0 3.5 7.0} {
+                set point_y [expr {$y + $step}]
+                if {$point_y >= $bottom && $point_y <= $top} {
+                    lappend points [list $centre $point_y]
+                }
             }
         }
     }

@@ -51,6 +51,12 @@ puts [format "pdn: M9 pitch %.4f offset %.4f, M8 pitch %.4f offset %.4f" $m9_pit
 # M8 straps stay under 1 um wide, where the spacing to the stack's M8 pad is
 # 0.5 um instead of 1 um.
 set m8_width 0.96
+
+# Keep the V6 cuts apart
+# The wide via rule between M6 and M7 puts its long cuts 34 nm apart, and the
+# rule deck asks for 45 nm between V6 cuts. The stacks take square cuts at the
+# connect's pitch instead.
+set wide_v6 {M7_M6widePWR.*}
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -61,13 +67,13 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.114 -max_columns 2
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.114 -max_columns 2 -dont_use_vias $wide_v6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the slices
 # Their supply pins are the M6 straps of their own grid.
 define_pdn_grid -name slices -macro -cells eq_slice -grid_over_boundary
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114 -max_columns 2
+add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114 -max_columns 2 -dont_use_vias $wide_v6
 
 # Reach the SRAMs
 # Their supply pins run east and west on M4. M5 straps at 2.16 um over each
@@ -117,6 +123,37 @@ pdngen
 foreach margin $margins {
     odb::dbObstruction_destroy $margin
 }
+
+# Bar the rows where the rails stop
+# The grid leaves the M1 rails open in a narrow column north of the east slices,
+# so a cell placed there would have no supply. Each such gap in a row becomes a
+# placement blockage of the row's height.
+set rails [dict create]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M1"} continue
+            dict lappend rails [expr {([$wire yMin] + [$wire yMax]) / 2}] [list [$wire xMin] [$wire xMax]]
+        }
+    }
+}
+set barred 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach rail_y [list [$box yMin] [$box yMax]] {
+        if {![dict exists $rails $rail_y]} continue
+        set covered [$box xMin]
+        foreach segment [lsort -integer -index 0 [dict get $rails $rail_y]] {
+            lassign $segment start end
+            if {$start > $covered && $covered < [$box xMax]} {
+                odb::dbBlockage_create $block $covered [$box yMin] [expr {min($start, [$box xMax])}] [$box yMax]
+                incr barred
+            }
+            set covered [expr {max($covered, $end)}]
+        }
+    }
+}
+puts "pdn: $barred rail gaps barred from placement"
 
 # Check the grid
 foreach net {VDD VSS} {
