@@ -89,3 +89,33 @@ page give the cause and the outcome of each run that decided something.
      - 0
      - 0
      - 7,863.2 (top cells, taps and fill aside)
+   * - `eq_slice sign-off 2 <mindoro_eq_signoff_2.rst>`_
+     - ``eq_slice``
+     - db3ebf3
+     - rebuilt from a clean build folder, whole sign-off run, SIGNOFF PASS
+     - +11.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 4,594.7
+   * - `mindoro_eq sign-off 2 <mindoro_eq_signoff_2.rst>`_
+     - ``mindoro_eq``
+     - 89b0664
+     - routed, ECO, GDS, whole sign-off run, SIGNOFF OPEN (static drop)
+     - +9.0
+     - 0
+     - +1.3 (FF, both modes)
+     - 0
+     - 0 (router and deck)
+     - 8,048.8 (top cells)
+   * - `mindoro_eq grid trial <mindoro_eq_signoff_2.rst>`_
+     - ``mindoro_eq``
+     - 89b0664 with 2.0 um M9 and denser SRAM M5 straps
+     - routed; ECO stopped (DPL-0036); sign-off drop check only
+     - -17.6 (flow, routed)
+     - -299.7 (flow, routed)
+     - +2.9 (flow)
+     - 0
+     - not run
+     - not counted
