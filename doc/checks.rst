@@ -142,6 +142,12 @@ of the top and of each slice copy, and the activity, and reports the power.
 Standard-cell power is the total less the macros (the ten SRAMs) and the pads.
 At least 95% of the pins must carry recorded activity.
 
+The scan flops of the final netlists have no reset, so the bench would stop
+on an unknown ``scan_out``. Every register of the kit's cells therefore
+starts at a random 0 or 1 from a fixed seed, while the bench, the nets and the
+SRAM models stay four-state. The simulator's option for this stands in
+``tools/tools.mk`` (``SIM_RANDOM_START``).
+
 The bench's own verdict on the netlist is reported as an item of its own, so
 that a power figure from a failing run can be seen for what it is.
 
@@ -222,7 +228,7 @@ when every run fails on the item that the damage aims at.
      - ``cfg_out_valid known``
    * - ``idle_power.py --damage``
      - the enables of the eight slice gates tied high, in a copy of the top
-       netlist (idle 29.1 mW, 23.5%, on the synthesized netlists)
+       netlist (25.9% on the final netlists)
      - ``gated idle against full load``
    * - ``clock_targets.py --damage leaf``
      - three hold buffers put ahead of one leaf net's clock pins (skew
@@ -275,9 +281,34 @@ Runs so far
      - runs through all four sessions; the top has no layout yet, so its
        figures mean nothing and the parasitics item fails
 
-Not run yet: the scan shift of the top, whose chains are stitched after its
-placement; the clock targets and flat timing of the block, which need the
-top's layout and parasitics; the power ratio on final netlists with
-parasitics. The damages of ``clock_targets.py --damage trunk`` and
-``flat_timing.py --damage`` have not been seen to fail on their items, for
-want of an undamaged run that passes.
+On the routed levels (slice at commit db3ebf3, top after its ECO at commit
+89b0664, ``make checks`` with their parasitics) every check passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``slvt_share.py``
+     - slice 10.86% of 32,553 cells, top 9.76% of 61,245, block 10.65% of
+       321,669
+   * - ``scan_shift.py``
+     - slice ``place.v`` and ``final.v``: eight chains each; top: twelve
+       chains, 30,204 of 30,204 flops chained, every chain shifts
+   * - ``xcheck.py``
+     - every control output known after the resets and after a shift
+   * - ``idle_power.py``
+     - workload 178.39 mW, idle 12.90 mW, ratio 7.2%, every pin with
+       activity, both bench runs pass on the netlists
+   * - ``clock_targets.py``
+     - insertion 529.9 ps, skew 15.5 ps in each slice and 75.6 ps across the
+       block, trunk arrivals 9.5 ps apart at SS and 5.5 ps at FF, gate enable
+       slack 452.7 ps and more
+   * - ``flat_timing.py``
+     - ``func`` setup +9.3 ps at SS, hold +3.4 ps at FF; ``shift`` hold
+       +14.9 ps at SS, +3.4 ps at FF
+
+Every damage of the table above was then seen to fail on its item
+(``make checks-damaged`` on the same layouts): the trunk damage gave a spread
+of 286.2 ps at the slice clk pins, and the flat timing damage func setup
+-128.6 ps at SS.

@@ -140,10 +140,24 @@ reference model (Mindoro-EQ reference model, Cases).
      - ``resets``
    * - R16
      - A history read and a snapshot write can meet on one single-port
-       macro with no stated order.
+       macro with no stated order. With a snapshot in every cycle
+       (``SNAPSHOT_INTERVAL = 1``) a read that always yields never gets a
+       cycle, and the configuration port hangs.
      - moderate
-     - the write goes first and the read follows in the next cycle
-     - ``history``
+     - the write goes first and the read follows in the next cycle; a read
+       that has waited one cycle takes the macro, and at an interval of 1
+       the snapshot due in that cycle is dropped
+     - ``history``; ``xstart`` reads the history at an interval of 1 with
+       samples flowing
+   * - R17
+     - If the history's freeze followed the level of lock, writing would
+       resume at relock and overwrite the snapshots from before the loss
+       before software read them.
+     - moderate
+     - a loss of lock sets ``STATUS.history_frozen``, which only the command
+       ``release_history`` clears; the history runs from reset until the
+       first loss
+     - ``history``: frozen history read against the model, then released
 
 Cases named by the reviewers but not yet settled by a run: the return from
 ``shift`` mode, IR hot spots at the FIFO macros, and M7 capacity at
