@@ -97,10 +97,14 @@ equiv-eq_slice: place-eq_slice
 early-eq_slice: place-eq_slice
 	signoff run signoff/eq_slice.toml --early $(BUILD)/eq_slice/place.def --out $(BUILD)/eq_slice/early
 
-# Timing views and abstract of a hardened level
-# One session a corner, so that each view has its own corner's delays.
+# Timing views and abstract of a level
+# One session a corner, so that each view has its own corner's delays, then one a mode
+# for the constraints. $(1) level, $(2) more settings of its sessions.
 views_command = for corner in slow fast typical; do \
-	    LEVEL=$(1) RESULTS=$(BUILD)/$(1) CORNER=$$corner $(PNR) flow/common/views.tcl || exit 1; \
+	    $(2) LEVEL=$(1) RESULTS=$(BUILD)/$(1) CORNER=$$corner $(PNR) flow/common/views.tcl || exit 1; \
+	done; \
+	for mode in func shift; do \
+	    $(2) LEVEL=$(1) RESULTS=$(BUILD)/$(1) CORNER=slow MODE=$$mode $(PNR) flow/common/views.tcl || exit 1; \
 	done
 
 .PHONY: views-eq_slice
@@ -129,6 +133,26 @@ eco-eq_slice: route-eq_slice
 .PHONY: handoff-eq_slice
 handoff-eq_slice: gds-eq_slice views-eq_slice
 
+# Read-back of the slice's hand-off views
+# The slice's abstract and timing views are linked into the top's last netlist.
+.PHONY: readback-eq_slice
+readback-eq_slice: handoff-eq_slice
+	@mkdir -p $(BUILD)/readback
+	$(CHECK_PYTHON)/readback.py --level eq_slice --views $(BUILD)/eq_slice --host-netlist $(TOP_NETLIST) \
+	    --pnr '$(PNR_CHECK)' --platform $(PLATFORM_DIR) --work $(BUILD)/readback/eq_slice \
+	    2>&1 | tee $(BUILD)/readback/eq_slice.log
+
+# Read-back of a damaged view
+# The slow Liberty view is cut off at half its length, and the read-back must fail on it.
+.PHONY: readback-damaged
+readback-damaged: handoff-eq_slice
+	@mkdir -p $(CHECKS)/damaged
+	@failed=0; \
+	$(call expect_failure,$(CHECK_PYTHON)/readback.py --level eq_slice --views $(BUILD)/eq_slice \
+	    --host-netlist $(TOP_NETLIST) --pnr '$(PNR_CHECK)' --platform $(PLATFORM_DIR) \
+	    --work $(CHECKS)/damaged/readback --damage,readback_liberty,eq_slice liberty_slow) \
+	test $$failed -eq 0
+
 # Top level
 -include flow/mindoro_eq/rules.mk
 
@@ -154,12 +178,14 @@ CI_TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/le
 
 # Sign-off
 # Every level from its sources to GDS and views, the sign-off command on each, then the
-# project's own target checks. The top's rules give handoff-mindoro_eq.
+# project's own target checks and the read-back of the hand-off views. The top's rules
+# give handoff-mindoro_eq.
 .PHONY: signoff
 signoff: handoff-eq_slice handoff-mindoro_eq
 	signoff run signoff/eq_slice.toml
 	signoff run signoff/mindoro_eq.toml
 	$(MAKE) checks
+	$(MAKE) readback-eq_slice readback-mindoro_eq
 
 .PHONY: clean-%
 clean-%:

@@ -84,6 +84,17 @@ check-clock-targets:
 	    --top-spef $(TOP_SPEF) --slice-spef $(SLICE_SPEF) --pnr '$(PNR_CHECK)' --platform $(PLATFORM_DIR) \
 	    --plan $(CHECKS)/trunk_plan.txt --work $(CHECKS)/clock_targets 2>&1 | tee $(CHECKS)/clock_targets.log
 
+# Trunk plan as a hand-off document
+# It is written from the arrivals that check-clock-targets timed. LAYOUT_ID names the
+# layout's commit in the document, git describe by default.
+LAYOUT_ID ?=
+.PHONY: trunk-plan
+trunk-plan: check-clock-targets
+	$(CHECK_PYTHON)/trunk_plan.py --arrivals $(CHECKS)/clock_targets --layout '$(LAYOUT_ID)' \
+	    --layout-file $(BUILD)/mindoro_eq/$(TOP_STAGE).def \
+	    --inputs "the top's $(notdir $(TOP_NETLIST)) and $(notdir $(TOP_SPEF)), the slice's $(notdir $(SLICE_NETLIST)) and $(notdir $(SLICE_SPEF))" \
+	    --out doc/trunk_plan.rst 2>&1 | tee $(CHECKS)/trunk_plan.log
+
 # Flat timing of the top with its slices
 check-flat-timing:
 	@mkdir -p $(CHECKS)

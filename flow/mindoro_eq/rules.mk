@@ -70,6 +70,25 @@ top_gds_command = klayout -zz -r flow/common/gds.py -rd def=$(BUILD)/mindoro_eq/
 gds-mindoro_eq: eco-mindoro_eq
 	$(call run_stage,mindoro_eq,gds,$(BUILD)/mindoro_eq/eco.digest $(SLICE_VIEWS_DIR)/final.gds flow/common/gds.py,$(top_gds_command))
 
+# Timing views and abstract of the top
+# They are written from the ECO's database, with each corner's slice view.
+TOP_VIEW_INPUTS = $(BUILD)/mindoro_eq/eco.digest $(COMMON) flow/mindoro_eq/setup.tcl flow/common/views.tcl \
+	constraints/mindoro_eq.sdc $(SLICE_VIEW_FILES) $(SLICE_VIEWS_DIR)/eq_slice_typical.lib
+
+.PHONY: views-mindoro_eq
+views-mindoro_eq: eco-mindoro_eq
+	$(call run_stage,mindoro_eq,views,$(TOP_VIEW_INPUTS),$(call views_command,mindoro_eq,STAGE=eco SLICE_VIEWS=$(SLICE_VIEWS_DIR)))
+
 # Hand-off of the top
 .PHONY: handoff-mindoro_eq
-handoff-mindoro_eq: gds-mindoro_eq
+handoff-mindoro_eq: gds-mindoro_eq views-mindoro_eq
+
+# Read-back of the top's hand-off views
+# The top's abstract and timing views are linked into a wrapper of one instance, and
+# its netlist with the slice's views.
+.PHONY: readback-mindoro_eq
+readback-mindoro_eq: handoff-mindoro_eq
+	@mkdir -p $(BUILD)/readback
+	$(CHECK_PYTHON)/readback.py --level mindoro_eq --views $(BUILD)/mindoro_eq --slice-views $(SLICE_VIEWS_DIR) \
+	    --pnr '$(PNR_CHECK)' --platform $(PLATFORM_DIR) --work $(BUILD)/readback/mindoro_eq \
+	    2>&1 | tee $(BUILD)/readback/mindoro_eq.log
