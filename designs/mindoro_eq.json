@@ -90,6 +90,7 @@
       "+test=freeze",
       "+test=history",
       "+test=fifo",
+      "+test=fifo_resets",
       "+test=registers"
     ],
     "timescale": "1ns/1ps"

@@ -22,7 +22,7 @@ the slice alone:
        that still match the symbols at the ports
    * - ``tb/mindoro_eq_tb.sv``
      - clocks, pin drivers, port monitors, the configuration packet driver
-       and the eleven runs
+       and the twelve runs
    * - ``tb/eq_slice_tb.sv``
      - ``eq_slice`` alone: the valid outputs of every window at their edges,
        and none after a reset of the shortest internal length
@@ -74,6 +74,22 @@ exactly the four edges of the wake. Both full sleeps must give the same stop.
 The specification leaves it free whether the outputs in flight are used after
 such a return. If none were, the latency could not be measured this way, and
 the run fails with a message that says so.
+
+Resets in a FIFO crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``fifo_resets`` run marks one word of the stream. An offset is the edge
+at which a reset pin is first sampled low, counted in cycles from the
+``adc_clk`` edge that takes the marked word (for ``dsp_rst_n``, from the first
+``dsp_clk`` edge at or after it). Both clocks have the same period, so a sweep
+over every ``adc_clk`` edge also meets every ``dsp_clk`` edge once. The word is
+read about five cycles after the first offset at which ``adc_rst_n`` no longer
+drops it, because the flush reaches the read side through two synchronizers.
+The ``adc_rst_n`` sweep therefore runs eight offsets past that one. The
+``dsp_rst_n`` sweep starts 22 offsets early, so that the internal reset 16
+cycles after the pin also crosses the word. The specification does not say
+which offsets drop the word, so the run prints it for each offset and checks
+only the bounds in the table below.
 
 Clocks
 ~~~~~~
@@ -183,6 +199,24 @@ Runs
        symbols bit for bit across the gap, then ``clear_status``. Then
        ``fifo_overflow`` with ``adc_clk`` 1% fast, and a clear again.
      - FIFO status
+   * - ``+test=fifo_resets``
+     - ``adc_rst_n`` at its minimum length at each offset from -3 to at least
+       14 (see above), in traffic with a programmed configuration. Each time
+       the windows have exactly one gap. No word taken two edges or more after
+       the pin is sampled low reaches a window, the first window after the gap
+       comes from a word sent after the release and has a zero history, the
+       word to symbol latency is that of before to within one cycle (the read
+       side waited for ``START_LEVEL`` again), and no FIFO status bit is set.
+       The model runs on across every reset, and ``TAP`` and the read-back
+       equal it and the programmed values afterwards. A flush by
+       ``adc_rst_n`` clears ``fifo_overflow`` and keeps ``fifo_underflow``,
+       and ``dsp_rst_n`` clears both. Then ``dsp_rst_n`` at each offset from
+       -22 to the last one of the ``adc_rst_n`` sweep, with the words running
+       until 30 cycles after the release. No block may leave from 29 cycles
+       after the pin is sampled low until the traffic starts again,
+       ``STATUS`` reads zero, and the fresh start is bit for bit from its
+       first word at the latency of before.
+     - resets
    * - ``+test=registers``
      - the reset value of every register, and the read-back of every
        read-write register after writes of five patterns. Read-only and
@@ -206,12 +240,14 @@ models in ``rtl/macros``, then the two bench files):
        --top-module mindoro_eq_tb -Mdir build/work/bench/obj FILES
    build/work/bench/obj/Vmindoro_eq_tb +test=workload +period_ns=1.0
 
-The sign-off command runs all eleven runs this way. The build takes about
+The sign-off command runs all twelve runs this way. The build takes about
 two minutes on four threads. With Verilator 5.046 on a shared machine the
 eleven runs took 19.7 s one after another (``reset_lengths`` 6.8 s and
-``converge`` 4.8 s of it), against the limit of 40 s. Add ``+trace_port`` to
-print every word on the configuration port, and ``+verbose`` to print each
-hypothesis that a block rejects.
+``converge`` 4.8 s of it), against the limit of 40 s. A later bench check of
+the sign-off command (``--only bench``) with ``fifo_resets`` added gave 13.9 s
+for all twelve runs, of which ``fifo_resets`` took 2.0 s. Add
+``+trace_port`` to print every word on the configuration port, and
+``+verbose`` to print each hypothesis that a block rejects.
 
 The slice bench is built the same way from the files of
 ``designs/eq_slice.json`` and ``tb/eq_slice_tb.sv`` (top ``eq_slice_tb``) and
@@ -271,6 +307,9 @@ is that of the top-level bench alone, 4 of 6, below its bar: with the mutant
 in one slice only, its stale ``symbol_valid`` after a short reset never
 reaches the ports, because the top takes a block only when all eight slices
 are valid and the other seven were reset.
+
+The ``fifo_resets`` run was added after these figures were taken, and the
+mutant and coverage runs have not been repeated with it.
 
 Each survivor was answered with a check in the run that fits it:
 
@@ -333,5 +372,11 @@ Checks not made
   count afterwards, not in the cycle itself.
 - Blocks during a FIFO overflow are not compared, since words are dropped at
   a rate the bench does not know.
+- In ``fifo_resets`` the offsets at which the marked word is dropped are
+  printed, not checked, since the specification does not give them. Across
+  ``dsp_rst_n`` the slices are reset before the marked word's block leaves,
+  so at the ports it is lost at every offset of that sweep. The words stop
+  30 cycles after the release of ``dsp_rst_n``, so the first word that the
+  write side takes after the internal reset is not searched.
 - At the ports, "every register known after reset" (R3) is seen only through
   the outputs, ``TAP`` and history read data.
