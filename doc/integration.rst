@@ -2,110 +2,451 @@ Mindoro-EQ integration notes
 ============================
 
 These notes are for the team that places Mindoro-EQ in the ONU. The block is
-delivered as the top ``mindoro_eq``, which contains eight copies of the
-hardened slice ``eq_slice``, six ``fakeregfile_64x64`` FIFO macros and four
-``fakeram_256x128`` history macros. Ports and registers are in the
-Mindoro-EQ interface description; the arithmetic, clocks and resets are in
-the Mindoro-EQ specification.
+delivered as the top ``mindoro_eq``, a 452.736 x 282.960 um die in ASAP7 that
+contains eight copies of the hardened slice ``eq_slice``, six
+``fakeregfile_64x64`` FIFO macros and four ``fakeram_256x128`` history
+macros. It runs at 1.0 GHz on ``dsp_clk``. Ports and registers are in the
+Mindoro-EQ interface description, and the arithmetic, clocks and resets in the
+Mindoro-EQ specification.
+
+The slice is signed off. The top passes every check of its sign-off run but
+the static drop, which is still over its share (see Open items). The figures
+below come from the layout of commit 89b0664 for the top and of commit db3ebf3
+for the slice. Each table names the run that made its figures, and the tables
+will be filled in again from the release layout. A figure marked *estimate*
+passes through an SRAM view of the kit, which exists for the typical corner
+only.
 
 Hand-off views
 --------------
 
 ``make handoff-eq_slice`` and ``make handoff-mindoro_eq`` build the views
-from a clean checkout. Nothing under ``build/`` is committed.
+from a clean checkout into the build folder. Nothing under ``build/`` is
+committed. Build the slice first, because the top reads the slice's abstract,
+timing views and stream, and its stages stop on a missing input. ``make
+signoff`` builds both in that order.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - slice
-     - top
-   * - GDS
+     - ``eq_slice``
+     - ``mindoro_eq``
+   * - layout (GDS)
      - ``build/eq_slice/final.gds``
-     - ``build/mindoro_eq/final.gds``, with the slice stream merged in
-   * - LEF abstract
+     - ``build/mindoro_eq/final.gds``
+   * - abstract (LEF)
      - ``build/eq_slice/eq_slice.lef``
-     -
-   * - Liberty, one file a corner
+     - ``build/mindoro_eq/mindoro_eq.lef``
+   * - timing (Liberty), one file a corner
      - ``build/eq_slice/eq_slice_{slow,fast,typical}.lib``
-     -
+     - ``build/mindoro_eq/mindoro_eq_{slow,fast,typical}.lib``
    * - netlist
      - ``build/eq_slice/final.v``
-     - ``build/mindoro_eq/final.v``
-   * - parasitics
-     - ``build/eq_slice/route.spef``
-     - ``build/mindoro_eq/route.spef``
-   * - constraints
-     - ``constraints/eq_slice.sdc``
-     - ``constraints/mindoro_eq.sdc``
+     - ``build/mindoro_eq/final.v`` (after the ECO)
+   * - parasitics (SPEF), one file a corner
+     - ``build/eq_slice/views/eq_slice_{slow,fast,typical}.spef``
+     - ``build/mindoro_eq/views/mindoro_eq_{slow,fast,typical}.spef``
+   * - constraints, one file a mode
+     - ``build/eq_slice/views/eq_slice_{func,shift}.sdc``
+     - ``build/mindoro_eq/views/mindoro_eq_{func,shift}.sdc``
+   * - mean clock insertion at SS
+     - ``build/eq_slice/eq_slice_insertion.txt``
+     - ``build/mindoro_eq/mindoro_eq_insertion.txt``, a line a clock
+   * - supply feed points
+     -
+     - ``build/mindoro_eq/reports/power_sources.toml``
 
-Each Liberty view of the slice is written in a session with one corner
-loaded and from the constraints without a driving cell on the clock port,
-so its clock-to-output and hold arcs belong to that corner alone. The
-SRAM views of the kit are typical only, so every figure that passes through
-a macro is an estimate.
+The corners slow, fast and typical are the kit's SS, FF and TT. Each Liberty
+view is written in a session with one corner loaded and without the port
+drivers of the constraints, because a driver on a clock port would count into
+every arc of the view. The views keep the scan arcs beside the functional ones,
+because ``scan_en`` is left free while they are written.
 
-Constraints
------------
+The top's stream takes the slice's stream as the drawing of its eight copies.
+The kit's SRAMs have no drawing, so the ten macro cells in
+``build/mindoro_eq/final.gds`` are empty. You must merge the SRAM layouts from
+their own source before the chip's DRC and LVS.
 
-Both constraint files take the mode from the environment variable
-``SIGNOFF_MODE`` (``func`` or ``shift``). They are in ps and fF. Port delays
-count from the mean clock arrival at the registers, through the sign-off
-helper that the files source.
+The constraints of each mode are written from the level's source file
+(``constraints/eq_slice.sdc`` or ``constraints/mindoro_eq.sdc``), which holds
+both modes and takes the mode from the environment variable ``SIGNOFF_MODE``.
+The source file places each port delay at the mean clock arrival of the
+registers through a procedure that the sign-off command provides. The written files hold the
+resulting delays as numbers and need no such procedure, but they belong to the layout
+they were written from. They are in ps and fF.
 
-.. list-table:: Top-level port budgets
+Port budgets
+------------
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives
+10 fF. The uncertainty is 30 ps for setup and 10 ps for hold on every clock,
+and every cell and wire takes a 5% derate each way. The SRAM cells take 10%
+each way, because their views are typical only. A budget counted from the mean
+arrival is measured from the mean clock arrival at the registers of that
+clock, not from the clock pin.
+
+.. list-table:: Functional mode (``func``)
    :header-rows: 1
 
    * - ports
-     - clock
-     - budget outside the block
+     - clock and reference
+     - input delay, max and min (ps)
+     - output delay, max and min (ps)
    * - ``adc_data``, ``adc_valid``
-     - ``adc_clk`` at the pin
-     - 450 ps of input delay
+     - ``adc_clk`` at its pin
+     - 450, 0
+     -
    * - ``symbol_data``, ``symbol_valid``
+     - ``dsp_clk``, mean arrival
+     -
+     - 450, 0
+   * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_in_last``, ``cfg_out_ready``
+     - ``cfg_clk``, mean arrival
+     - 1,600, 0
+     -
+   * - ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``, ``cfg_out_last``
+     - ``cfg_clk``, mean arrival
+     -
+     - 1,600, 0
+   * - ``scan_in[0..9]``, ``scan_out[0..9]``
+     - ``dsp_clk``, mean arrival
+     - 400, 0
+     - 400, 0
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - ``adc_clk``, mean arrival
+     - 400, 0
+     - 400, 0
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``cfg_clk``, mean arrival
+     - 1,600, 0
+     - 1,600, 0
+   * - ``dsp_rst_n``, ``adc_rst_n``, ``cfg_rst_n``
+     - own domain's clock
+     - 0, and at most 1,000 from the pin to the synchronizer
+     -
+   * - ``scan_mode``, ``scan_en``
+     - held at 0
+     -
+     -
+
+The ADC bus is timed against ``adc_clk`` at its pin because the deserializer
+forwards the clock with the data. The reset pins have no hold check, since the
+first stage of each reset synchronizer may go metastable.
+
+.. list-table:: Scan shift mode (``shift``)
+   :header-rows: 1
+
+   * - ports
+     - clock and reference
+     - input delay, max and min (ps)
+     - output delay, max and min (ps)
+   * - every input but ``dsp_clk``, ``adc_clk``, ``cfg_clk`` and ``scan_clk``
+     - ``scan_clk``, mean arrival
+     - 4,000, 0
+     -
+   * - every output
+     - ``scan_clk``, mean arrival
+     -
+     - 4,000, 0
+   * - ``scan_mode``, ``scan_en``
+     - held at 1
+     -
+     -
+
+The scan ports take 40% of the period of their chain's clock in both modes.
+The slice's own ports are registered inside the slice. Its constraints give
+the top 75% of the cycle ahead of a slice input and 80% after a slice output.
+
+The top's sign-off run on the layout of commit 89b0664 (mindoro_eq sign-off 2)
+met these budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - setup, ``func``
+     - +9.0 ps at SS
+   * - hold, ``func``
+     - +1.3 ps at FF
+   * - hold, ``shift``
+     - +20.6 ps at SS, +1.3 ps at FF
+   * - port skew
+     - 103 ps
+   * - slew, capacitance and fanout
+     - no pin over its limit in either mode at any corner
+
+Slack on a path through an SRAM is an estimate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - pin
+     - reaches
+   * - ``dsp_clk``
+     - 1.0 ns
+     - south edge, just east of the PLL keep-out
+     - the slices, the FIFO read side and every top register but those below
+   * - ``adc_clk``
+     - 1.0 ns
+     - west edge, forwarded with the ADC bus
+     - the capture registers and the FIFO write side
+   * - ``cfg_clk``
+     - 4.0 ns
+     - north edge, with the configuration port
+     - the configuration port and registers
+   * - ``scan_clk``
+     - 10 ns
+     - south edge
+     - every register in ``shift``
+
+``dsp_clk`` and ``adc_clk`` must come from the same reference. Their phase is
+free. All four clocks are otherwise asynchronous to each other, and every
+crossing inside the block goes through the FIFO or a synchronizer.
+
+Inside the block ``dsp_clk`` runs on a planned trunk. A feeder carries it from
+the pin along the south band to the clock-control cluster in the middle
+channel, and eight branches of equal length, layers and buffers take it from
+the regional gates to the slices' ``clk`` pins. The trunk's route, cells and
+derivation are given in the Trunk plan. The project's clock check
+(``make check-clock-targets``) measured it on the layout of commit 89b0664
+(mindoro_eq sign-off 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - result
+   * - insertion, ``dsp_clk`` pin to any sink, SS
+     - 600 ps
+     - 529.9 ps, at an SRAM clock pin
+   * - skew within each slice, SS
+     - 80 ps
+     - 15.5 ps
+   * - skew across the block, SS
+     - 100 ps
+     - 75.6 ps over 29,154 registers
+   * - trunk arrivals at the eight slice ``clk`` pins, SS
+     - within 20 ps
+     - 290.2 to 299.7 ps (9.5 ps apart)
+   * - trunk arrivals at the eight slice ``clk`` pins, FF
+     - within 20 ps
+     - 178.0 to 183.5 ps (5.5 ps apart)
+   * - regional gate enables, setup slack at SS
+     - positive
+     - 452.7 to 501.2 ps
+   * - regional gate enables, hold slack at FF
+     - positive
+     - 202.9 to 222.5 ps
+
+The symbol outputs are timed from the mean arrival of ``dsp_clk`` at the
+registers, so the clock that the FEC receives must be balanced against this
+insertion, not against the ``dsp_clk`` pin.
+
+In ``shift`` every domain's root mux passes ``scan_clk``. The scan clock tree
+delays the ``adc_clk`` and ``cfg_clk`` branches until their registers arrive
+with the ungated ``dsp_clk`` registers: 333.8 ps and 328.2 ps against 332.0 ps
+(mindoro_eq sign-off 2, Shift-mode hold).
+
+Resets
+------
+
+Each domain has its own active-low reset pin, which may be asserted and
+released at any time. It enters through a two-flop synchronizer of its own
+domain, so every register inside can be a scan cell. The resets act
+synchronously, so the clocks must run while a pin is low. Hold each pin low
+for at least the length below (Mindoro-EQ specification, Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - minimum low time
+   * - ``dsp_rst_n``
+     - 64 ``dsp_clk`` cycles and 4 ``cfg_clk`` cycles
+   * - ``adc_rst_n``
+     - 16 ``adc_clk`` cycles and 8 ``dsp_clk`` cycles
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+
+At power-up, assert all three together. After a ``dsp_rst_n`` the
+configuration side replays every register to the ``dsp_clk`` side and loads
+the initial taps, which takes about 750 ns at ``TAPS = 5``. After a
+``cfg_rst_n`` it reads the values in use back, in about 725 ns.
+``cfg_in_ready`` stays low until either is done (Mindoro-EQ interface,
+Configuration packets).
+
+Scan test
+---------
+
+Both levels are full scan. ``scan_mode`` selects ``scan_clk`` at the root of
+every domain and holds every reset released. It is static: change it only
+with the clocks stopped, and after a return to ``func`` apply all three
+resets at their minimum lengths, because shift leaves every register at an
+arbitrary value. ``scan_en`` opens every regional clock gate. Shift at up to
+100 MHz on ``scan_clk``.
+
+The twelve chains each stay inside one clock domain. The kit's scan flop has
+only an inverted output, so a chain's polarity is the parity of its
+inversions, which the layout can change. The lengths and polarities below were
+traced and shifted by the project's scan check (``make checks``, scan shift)
+on the top's ECO netlist of commit 89b0664 with the slice netlist of commit
+db3ebf3. Take them again from the release netlist before you generate
+patterns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock in ``func``
+     - contents
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 3, 4, 6
      - ``dsp_clk``
-     - 450 ps of output delay
-   * - ``cfg_in_*``, ``cfg_out_*``
+     - the chain of that number in each slice, slices 0 to 7
+     - 2,792
+     - same
+   * - 2, 5, 7
+     - ``dsp_clk``
+     - the chain of that number in each slice, slices 0 to 7
+     - 2,800
+     - same
+   * - 8, 9
+     - ``dsp_clk``
+     - the top's ``dsp_clk`` registers
+     - 3,392 each
+     - same
+   * - 10
+     - ``adc_clk``
+     - the top's ``adc_clk`` registers
+     - 429
+     - inverted
+   * - 11
      - ``cfg_clk``
-     - 1.6 ns in and out
-   * - ``scan_in``, ``scan_out``
-     - the chain's clock
-     - 40% of the period
+     - the top's ``cfg_clk`` registers
+     - 631
+     - inverted
 
-The slice's data ports are registered inside the slice. Its budgets give the
-top 75% of the cycle ahead of a slice input and 80% after a slice output.
+Every one of the 30,204 flops is on a chain. The longest chain takes 3,392
+shift cycles, 33.9 us at 100 MHz.
 
-Clocks and resets
------------------
+Supply
+------
 
-``dsp_clk`` must enter at the south pin just east of the PLL keep-out. The
-top's trunk carries it to the clock-control cluster in the middle channel and
-from there to every slice through equal branches. ``adc_clk`` must be
-forwarded with the ADC bus on the west edge. All four clocks are asynchronous
-to each other.
+The block's supply mesh is on M8 and M9. The drop analysis fed that mesh
+from a bump array, which the chip's grid must provide:
 
-Every reset pin is asynchronous, active low, and synchronized inside. Hold
-each low for at least its minimum length (Mindoro-EQ specification, Resets):
-64 ``dsp_clk`` and 4 ``cfg_clk`` cycles for ``dsp_rst_n``, 16 ``adc_clk``
-and 8 ``dsp_clk`` cycles for ``adc_rst_n``, and 8 ``cfg_clk`` cycles for
-``cfg_rst_n``. ``cfg_in_ready`` stays low until the block has restored its
-configuration after a reset, which takes about 750 ns.
+.. list-table::
+   :header-rows: 1
 
-Test
-----
+   * - item
+     - requirement
+   * - array
+     - 13 columns by 8 rows at a 35 um pitch, centred on the die
+   * - first bump
+     - VDD, centred at (16.368, 18.980) um from the die's lower left corner
+   * - rails
+     - checkerboard, VDD where row plus column is even (both counted from 0 at
+       the lower left), 52 bumps a rail
+   * - pad
+     - 16 um on M9
+   * - connection to the mesh
+     - a via array over the pad's whole height on every M9 strap of the pad's
+       rail that the pad covers (five feed points 3.5 um apart in the
+       analysis)
 
-``scan_mode`` is static. Change it only with the clocks stopped, and after a
-return to ``func`` apply all three resets at their minimum lengths, because
-shift leaves every register at an arbitrary value. ``scan_en`` opens every
-regional clock gate. The twelve chains are listed in the interface
-description (Top ports). Chains invert at every scan flop, because the kit's
-scan flops have only an inverted output.
+``flow/mindoro_eq/bumps.tcl`` places the array from the die size, and
+``make ir-mindoro_eq`` writes each feed point to
+``build/mindoro_eq/reports/power_sources.toml``. If the chip feeds the mesh
+at other points, or through fewer of them, the drop must be analysed again.
+The drop figures count from the feed points, so the drop in the bumps and the
+package lies outside them. Of the 3% static drop per rail, 2.0% is the top's
+and 1.0% the slice's.
 
 Power
 -----
 
-The top's supply mesh is on M8 and M9. The bump positions that the drop
-analysis assumes are written by ``make ir-mindoro_eq`` to
-``build/mindoro_eq/reports/power_sources.toml``; the package must feed the
-mesh at those points, or the drop must be analysed again. Of the 3% static
-drop per rail, 2.0% is the top's and 1.0% the slice's.
+All figures are at SS, 0.63 V and 100 C with the workload or idle activity of
+the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - block at full load (workload)
+     - 225.8 mW, *estimate*
+     - mindoro_eq sign-off 2, whole run on the layout of 89b0664, with each
+       slice at its own run's 15.33 mW
+   * - one slice at full load
+     - 15.3 mW
+     - eq_slice sign-off 2, db3ebf3
+   * - standard cells at full load
+     - 178.393 mW, *estimate*
+     - ``make checks``, gated idle, on the layouts of db3ebf3 and 89b0664
+   * - standard cells at gated idle
+     - 12.900 mW, *estimate*
+     - as above
+   * - gated idle against full load
+     - 7.2% (limit 18%), *estimate*
+     - as above
+
+The gated idle state has no valid samples, every slice gate closed and
+adaptation frozen. The two standard-cell figures leave out the ten macros, but
+they are estimates too, because the cells next to the macros are timed with
+the macros' typical-only views.
+
+.. list-table:: Static drop
+   :header-rows: 1
+
+   * - level
+     - limit
+     - worst drop
+     - run
+   * - ``eq_slice``
+     - 1.0%
+     - 0.08% (0.51 mV), both rails within the limit
+     - eq_slice sign-off 1
+   * - ``mindoro_eq``
+     - 2.0%
+     - 3.07% (19.3 mV) on VDD and 3.38% (21.3 mV) on VSS, *estimate*
+     - mindoro_eq sign-off 2
+
+The top's drop analysis takes each ``fakeregfile_64x64`` at an assumed 3 mW
+and each ``fakeram_256x128`` at 6 mW (Mindoro-EQ specification, Power and
+drop).
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - status
+     - run
+   * - static drop at the top: 3.07% on VDD and 3.38% on VSS against 2.0%,
+       worst at the west FIFO macros (``u_sample_fifo.g_bank[1]`` and
+       ``g_bank[0]``)
+     - open, being worked on. A trial grid with 2.0 um M9 straps and denser
+       SRAM M5 straps read 2.25% and 2.63% before its ECO, whose legalization
+       then failed, so it is not in the flow.
+     - mindoro_eq sign-off 2
+   * - DRC of the top
+     - the rule deck ran on 267 of the die's 1,334 windows and found no
+       marker. A marker outside them would not have been seen.
+     - mindoro_eq sign-off 2
+   * - SRAM views
+     - typical only, so power, drop and the slack of paths through a macro
+       are estimates. The macros are timed with a 10% derate each way
+       instead of 5%.
+     - every run
