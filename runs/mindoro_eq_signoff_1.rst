@@ -7,7 +7,7 @@ whole sign-off run was made on the ECO's layout (8 cores, about 45 minutes,
 ``build/signoff/mindoro_eq``). The slice's own run had given SIGNOFF PASS
 on the same slice GDS just before.
 
-.. list-table:: Flow stages (laypnr's extraction, SS)
+.. list-table:: Flow stages (the router's extraction, SS)
    :header-rows: 1
 
    * - stage
