@@ -30,9 +30,60 @@ report_stage eco_before
 add_shift_mode [dict create slow slow_wires fast fast_wires]
 puts [format "eco: both modes before repair, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# Read the cells that legalization could not place
+proc read_unplaced {file} {
+    set block [ord::get_db_block]
+    set cells {}
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    foreach {match name} [regexp -all -inline {"type": "inst", "name": "([^"]+)"} $text] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: unplaced cell $name is not in the design"
+        }
+        lappend cells $inst
+    }
+    return [lsort -unique $cells]
+}
+
+# Free the held logic cells round the given cells
+proc free_neighbours {cells width height} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach_x [expr {round($width * $dbu)}]
+    set reach_y [expr {round($height * $dbu)}]
+    set freed 0
+    foreach cell $cells {
+        lassign [$cell getLocation] x y
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "LOCKED"} continue
+            set box [$inst getBBox]
+            if {[$box xMax] < $x - $reach_x || [$box xMin] > $x + $reach_x
+                || [$box yMax] < $y - $reach_y || [$box yMin] > $y + $reach_y} continue
+            set master [$inst getMaster]
+            if {[$master isSequential] || [regexp {^(ICG|DLL|DHL)} [$master getName]]} continue
+            if {[regexp {^(clk|trunk|cts|fifo_clock|scan_clock)} [$inst getName]]} continue
+            set clock 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                    set clock 1
+                }
+            }
+            if {$clock} continue
+            $inst setPlacementStatus PLACED
+            incr freed
+        }
+    }
+    return $freed
+}
+
 # Repair with the placed cells held
 # Only new and resized cells move in legalization, so the untouched wiring and the
 # clock trees stay as they are.
+# Fillers go first, or the held fillers leave no room for new cells.
+remove_fillers
 set block [ord::get_db_block]
 set held {}
 foreach inst [$block getInsts] {
@@ -41,29 +92,41 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-remove_fillers
 global_route -start_incremental
 repair_design -case_ports -slew_margin 10
 
 
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+
+# Pad the last hold misses
+# Hold repair can leave an endpoint under its margin where it finds no place for
+# delay (a scan hop between neighbouring flops, say). Each such endpoint with
+# setup to spare takes a buffer in front of its pin.
+set padded 0
+foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin slack_max] < 60} continue
+    if {[catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_pad -net_name hold_pad}]} continue
+    incr padded
+}
+puts "eco: $padded hold endpoints padded"
 puts [format "eco: both modes after repair, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 set_mode shift
 report_checks -path_delay min -group_path_count 20 -format end > $results/reports/eco.shift_hold.txt
 set_mode func
 
 # Trade hold padding for setup
-# A setup path that still fails can run through hold buffers that the fast corner
-# asked for. Each buffer that drives that path alone, walking back from its
+# A setup path under the 5 ps margin can run through hold buffers that the fast
+# corner asked for. Each buffer that drives that path alone, walking back from its
 # endpoint, moves to its LVT version, which gains more at the slow corner than it
-# loses at the fast one, until setup is met. A move that takes the endpoint's
-# hold slack under the margin is undone, and the walk stops there.
+# loses at the fast one, until the margin is met. A move that takes the
+# endpoint's hold slack under its own margin is undone, and the walk stops there.
 set swaps 0
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max 5 -group_path_count 1000 -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
     set iterm [sta::sta_to_db_pin $endpoint]
-    while {$iterm ne "NULL" && [get_property $endpoint slack_max] < 0} {
+    while {$iterm ne "NULL" && [get_property $endpoint slack_max] < 5} {
         set net [$iterm getNet]
         set driver NULL
         foreach pin [$net getITerms] {
@@ -84,10 +147,60 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
     }
 }
 puts "eco: $swaps hold buffers moved to LVT on failing setup paths"
-detailed_placement
+
+# Legalize the new cells
+# Legalization first tries with every placed cell held, so only new and resized
+# cells move, by up to 10 um. A cell that finds no site then frees the held logic
+# cells in a window round it, which may move by up to the round's displacement.
+# Flops, clock gates and clock buffers stay held, so the clock trees keep their
+# wires. The third round doubles the window and the displacement.
+set origins [dict create]
+foreach inst $held {
+    dict set origins [$inst getName] [$inst getLocation]
+}
+set rounds {
+    {window {0 0} displacement {10 2}}
+    {window {4.0 1.08} displacement {10 2}}
+    {window {8.0 2.16} displacement {20 4}}
+}
+set report $results/reports/eco.unplaced.txt
+set round 0
+foreach settings $rounds {
+    incr round
+    set window [dict get $settings window]
+    if {$round > 1} {
+        set unplaced [read_unplaced $report]
+        set freed [free_neighbours $unplaced {*}$window]
+        puts "eco: round $round frees $freed held cells round [llength $unplaced] unplaced cells"
+    }
+    file delete $report
+    if {![catch {detailed_placement -max_displacement [dict get $settings displacement] -report_file_name $report} message]} {
+        puts "eco: legalized in round $round"
+        break
+    }
+    if {$round == [llength $rounds] || ![file exists $report]} {
+        error "eco: legalization failed in round $round: $message"
+    }
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+
+# Unroute the moved neighbours
+set moved 0
+foreach inst $held {
+    if {[$inst getLocation] eq [dict get $origins [$inst getName]]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+puts "eco: $moved held cells moved in legalization"
 global_route -end_incremental
 
 # Fill and route the changed nets
