@@ -156,20 +156,20 @@ the rule deck asks for 45 nm.
    * - M9
      - mesh, vertical; the pitch divides the column pitch and each channel
        holds one strap of each rail
-     - 1.6, 6.48
+     - 2.0, 6.48
    * - M8
      - mesh, horizontal; the pitch divides the row pitch and the middle
        channel holds one strap of each rail
      - 0.96, 6.48
    * - M7
-     - via stacks only, two cuts across
-     -
+     - via stacks, two cuts across; straps over the SRAMs only
+     - 0.8, 3.24 over the SRAMs
    * - M6
      - top straps, midway between the M8 straps; the slices' supply pins
      - 0.288, 6.48
    * - M5
-     - top straps; straps over the SRAMs at 2.16 um reach their M4 pins
-     - 0.12, 5.4
+     - top straps; wide straps over the SRAMs reach their M4 pins
+     - 0.12, 5.4; 0.216, 1.08 over the SRAMs
    * - M1, M2
      - rails along the rows
      - 0.018
@@ -181,11 +181,23 @@ from 1 um to 0.5 um. M8 is left out over the slices, whose M6 pins take the
 stacks. Every stack is limited to two cuts across, so the top's M7 wires over
 a slice lose about a fifth of their tracks.
 
+Each FIFO macro draws about 8.6 mW in the drop analysis (its Liberty power at
+the workload plus the specification's 3 mW), about 14 mA a rail, on 19 thin M4
+strips. With only the stacks at the M9 crossings, the path from those pins to
+the mesh took about half of the drop at the macros. Over every SRAM the grid
+therefore has M5 straps of 0.216 um at 1.08 um, and M7 straps of 0.8 um at
+3.24 um that join each M6 strap to each M8 strap they cross. No vertical
+signal wire of the top needs M7 over the macros. The run record "Top static
+drop, third grid" gives the analysis.
+
 The static drop limit at the top is 2.0% of 0.63 V, 12.6 mV. ``make
 ir-mindoro_eq`` estimates it on the placed top at SS with the top's own cells at
-an activity of 0.2, 20 mW assumed for each slice (its view carries no power),
-the specification's SRAM powers, and the clock drivers at 50 uW each, since
-before the tree the whole clock load falls on them:
+an activity of 0.2, 15.3 mW for each slice (its own sign-off run, since its
+view carries no power), 8.6 mW for a FIFO macro and 6.2 mW for a history macro
+(Liberty at the workload plus the specification's figure, as sign-off counts
+them), M8 and M9 at M7's sheet resistance, and the clock drivers at 50 uW each,
+since before the tree the whole clock load falls on them. On the current grid
+it reads:
 
 .. list-table::
    :header-rows: 1
@@ -194,14 +206,16 @@ before the tree the whole clock load falls on them:
      - worst drop
      - where
    * - VDD
-     - 12.2 mV (1.93%)
+     - 10.4 mV (1.65%); 9.1 mV at FIFO macro 1
      - clock-control cluster, centre of the array
    * - VSS
-     - 10.4 mV (1.65%)
+     - 11.1 mV (1.76%)
      - clock-control cluster
 
-These figures are estimates: the slice power is assumed, the SRAM views are
-typical only, and sign-off measures the drop again with the workload's power.
+These figures are estimates: the cluster's clock drivers carry an assumed
+power, the SRAM views are typical only, and the router's own drop analysis read
+less than sign-off's where via arrays are dense (1.94% against 2.25% on an
+earlier grid). Sign-off measures the drop again with the workload's power.
 
 Clock trunk
 -----------

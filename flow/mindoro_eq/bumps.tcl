@@ -35,7 +35,8 @@ proc top_bumps {} {
 # Feed points of one bump on its net's M9 straps
 # The pad's via array joins every strap of the net that it covers over the pad's
 # whole height, so each such strap takes five points, 3.5 um apart, around the
-# bump's height.
+# bump's height. A strap that the pad covers by at least 0.5 um counts, with its
+# points in the middle of the covered part.
 proc bump_feed_points {net x y} {
     global bump_pad
     set block [ord::get_db_block]
@@ -45,10 +46,12 @@ proc bump_feed_points {net x y} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-            set centre [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+            set west [expr {max([$wire xMin] / double($dbu), $x - $half)}]
+            set east [expr {min([$wire xMax] / double($dbu), $x + $half)}]
             set bottom [expr {[$wire yMin] / double($dbu)}]
             set top [expr {[$wire yMax] / double($dbu)}]
-            if {abs($centre - $x) > $half} continue
+            if {$east - $west < 0.5} continue
+            set centre [expr {($west + $east) / 2.0}]
             foreach step {-7.0 -3.5 0.0 3.5 7.0} {
                 set point_y [expr {$y + $step}]
                 if {$point_y >= $bottom && $point_y <= $top} {

@@ -29,7 +29,7 @@ lassign [box_um [$block findInst u_slice_1]] south_x0 south_y0 south_x1 south_y1
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
-set m9_width 1.6
+set m9_width 2.0
 set mesh_pitch 6.48
 set column_pitch [expr {$next_x0 - $column_x0}]
 set m9_pitch [expr {$column_pitch / round($column_pitch / $mesh_pitch)}]
@@ -76,12 +76,19 @@ define_pdn_grid -name slices -macro -cells eq_slice -grid_over_boundary
 add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114 -max_columns 2 -dont_use_vias $wide_v6
 
 # Reach the SRAMs
-# Their supply pins run east and west on M4. M5 straps at 2.16 um over each
-# macro join them to the top's M6 straps.
+# Their supply pins run east and west on M4. Wide M5 straps at 1.08 um over each
+# macro join them to the top's M6 straps, and M7 straps over the macro join those
+# to the M8 mesh at every crossing. Each FIFO macro draws about 14 mA a rail, and
+# with only the stacks at the M9 crossings the path from its pins to the mesh
+# took about half of the drop. The macros need no vertical signal wires of the
+# top on M7.
 define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram_256x128} -grid_over_boundary -halo 0.54
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid srams -layer M7 -width 0.8 -pitch 3.24 -offset 0.4
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.114 -dont_use_vias $wide_v6
+add_pdn_connect -grid srams -layers {M7 M8} -cut_pitch 0.114
 
 # Widen the keep-out for the grid
 # The grid ends its straps up to 72 nm inside a routing blockage, and the keep-out

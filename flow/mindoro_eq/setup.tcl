@@ -29,11 +29,14 @@ foreach {corner tag} $corners {
 }
 
 # Give M8 and M9 a resistance
-# The platform leaves both at zero, which stops the grid analysis. The values
-# are those of the kit's extraction rules.
+# The platform leaves both at zero, which stops the grid analysis. They take
+# M7's sheet resistance, as sign-off's drop analysis does.
 proc set_supply_layer_rc {} {
-    set_layer_rc -layer M8 -resistance 8.4e-3
-    set_layer_rc -layer M9 -resistance 8.9e-3
+    set tech [ord::get_db_tech]
+    set sheet [[$tech findLayer M7] getResistance]
+    foreach layer {M8 M9} {
+        [$tech findLayer $layer] setResistance $sheet
+    }
 }
 
 # Routing layers of the top
