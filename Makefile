@@ -157,13 +157,13 @@ readback-damaged: handoff-eq_slice
 -include flow/mindoro_eq/rules.mk
 
 # Continuous integration
-# The model's self-test, the function checks of both levels, the slice through placement
+# The model's self-test, the function checks of both levels with coverage, the slice through placement
 # with its checks, equivalence and early sign-off, and the top's constraints on its netlist.
 .PHONY: ci
 ci:
 	$(PYTHON) model/test_model.py
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/ci/$$level.function || exit 1; \
+	    signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/$$level.function || exit 1; \
 	done
 	$(MAKE) check-eq_slice targets-eq_slice equiv-eq_slice
 	signoff run signoff/eq_slice.toml --early $(BUILD)/eq_slice/place.def --out $(BUILD)/ci/eq_slice.early
@@ -180,10 +180,12 @@ CI_TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/le
 # Every level from its sources to GDS and views, the sign-off command on each, then the
 # project's own target checks and the read-back of the hand-off views. The top's rules
 # give handoff-mindoro_eq.
+# SIGNOFF_OPTIONS may add, for example, --release, --record or -j 8.
+SIGNOFF_OPTIONS ?=
 .PHONY: signoff
 signoff: handoff-eq_slice handoff-mindoro_eq
-	signoff run signoff/eq_slice.toml
-	signoff run signoff/mindoro_eq.toml
+	signoff run signoff/eq_slice.toml $(SIGNOFF_OPTIONS)
+	signoff run signoff/mindoro_eq.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) checks
 	$(MAKE) readback-eq_slice readback-mindoro_eq
 
