@@ -119,3 +119,13 @@ page give the cause and the outcome of each run that decided something.
      - 0
      - not run
      - not counted
+   * - `mindoro_eq third grid <mindoro_eq_ir.rst>`_
+     - ``mindoro_eq``
+     - 168ac24
+     - routed, ECO, GDS; sign-off ir, slack, electrical, routing, clocks
+     - +9.3 (sign-off), +6.1 (flow)
+     - 0
+     - +7.0 (FF, both modes)
+     - 0
+     - 0 router violations, deck not run
+     - not counted
