@@ -56,6 +56,15 @@ from the tools' make include (see ``tools/README.rst``).
    * - ``checks-damaged``
      - each script on a damaged input
      - as above
+   * - ``trunk-plan``
+     - ``trunk_plan.py``, after ``check-clock-targets``
+     - that check's arrivals; writes ``doc/trunk_plan.rst``
+   * - ``readback-eq_slice``, ``readback-mindoro_eq``
+     - ``readback.py``
+     - a level's hand-off views, with the top's netlist as host
+   * - ``readback-damaged``
+     - ``readback.py`` on a slow Liberty view cut in half
+     - as above
 
 The netlists are ``build/LEVEL/final.v`` and the parasitics
 ``build/LEVEL/route.spef``. Give ``CHECK_NETLIST=synth`` to read the
@@ -312,3 +321,21 @@ Every damage of the table above was then seen to fail on its item
 (``make checks-damaged`` on the same layouts): the trunk damage gave a spread
 of 286.2 ps at the slice clk pins, and the flat timing damage func setup
 -128.6 ps at SS.
+
+Hand-off views
+--------------
+
+``readback.py`` reads every hand-off view of a level once: the LEF abstract
+and each corner's Liberty view into the timer with a host netlist (the top's
+netlist for the slice, a wrapper of one instance for the top), each corner's
+SPEF with the level's own netlist, the SDC of each mode, and the GDS into the
+layout viewer, where only the two SRAM cells may be empty. It prints one line
+for each view and fails on a view that is missing, empty or cannot be read,
+and on any warning of the timer other than the cells without Liberty (taps and
+fill). ``make readback-damaged`` cuts the slow Liberty view of the slice in
+half and must fail on it. ``make signoff`` ends with both read-backs.
+
+``trunk_plan.py`` writes the trunk plan, a document of the hand-off, from the
+arrivals that ``check-clock-targets`` timed. It names the layout by
+``LAYOUT_ID`` (``git describe`` by default) and the checksum of the top's DEF,
+and writes nothing if an arrival file is missing or cannot be read.
