@@ -21,7 +21,8 @@ proc flop_domain {flop} {
 # Stitch a set of flops into chains by location
 # The flops are cut into vertical bands of equal count, one chain each, and each
 # band is walked in a serpentine from south to north. A synchronizer's first stage
-# never ends a chain.
+# never ends a chain. The database keeps the brackets of a name escaped, so the
+# pattern allows a backslash before each.
 proc stitch_flops {flops in_ports out_ports} {
     set block [ord::get_db_block]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -42,7 +43,7 @@ proc stitch_flops {flops in_ports out_ports} {
         }]
         set ordered [lsort -integer -index 1 [lsort -integer -index 2 $ordered]]
         set chain_flops [lmap item $ordered { lindex $item 0 }]
-        if {[regexp {\.stage\[0\]} [[lindex $chain_flops end] getName]]} {
+        if {[regexp {\.stage\\?\[0\\?\]} [[lindex $chain_flops end] getName]]} {
             set chain_flops [linsert [lrange $chain_flops 0 end-1] end-1 [lindex $chain_flops end]]
         }
         set previous [$block findNet [lindex $in_ports $chain]]
