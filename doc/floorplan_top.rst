@@ -163,7 +163,7 @@ the rule deck asks for 45 nm.
      - 0.96, 6.48
    * - M7
      - via stacks, two cuts across; straps over the SRAMs only
-     - 0.6, 2.16 over the SRAMs (the deck's M7.W.2 allows 0.64)
+     - 0.6, 3.24 over the SRAMs (the deck's M7.W.2 allows 0.64)
    * - M6
      - top straps, midway between the M8 straps; the slices' supply pins
      - 0.288, 6.48
@@ -186,7 +186,7 @@ the workload plus the specification's 3 mW), about 14 mA a rail, on 19 thin M4
 strips. With only the stacks at the M9 crossings, the path from those pins to
 the mesh took about half of the drop at the macros. Over every SRAM the grid
 therefore has M5 straps of 0.216 um at 1.08 um, and M7 straps of 0.6 um at
-2.16 um that join each M6 strap to each M8 strap they cross. No vertical
+3.24 um that join each M6 strap to each M8 strap they cross. No vertical
 signal wire of the top needs M7 over the macros. The run record "Top static
 drop, third grid" gives the analysis.
 

@@ -82,10 +82,12 @@ add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114 -max_columns 2 -do
 # with only the stacks at the M9 crossings the path from its pins to the mesh
 # took about half of the drop. The macros need no vertical signal wires of the
 # top on M7. The deck allows M7 at most 0.64 um wide across its direction
-# (M7.W.2), so the M7 straps are 0.6 um at 2.16 um.
+# (M7.W.2), so the M7 straps are 0.6 um. At a pitch of 2.16 um they left the
+# FIFO macros' read pins so little room that one read net took a detour of
+# 650 ps, so the pitch stays 3.24 um.
 define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram_256x128} -grid_over_boundary -halo 0.54
 add_pdn_stripe -grid srams -layer M5 -width 0.216 -pitch 1.08 -offset 0.54
-add_pdn_stripe -grid srams -layer M7 -width 0.6 -pitch 2.16 -offset 0.4
+add_pdn_stripe -grid srams -layer M7 -width 0.6 -pitch 3.24 -offset 0.4
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.114 -dont_use_vias $wide_v6
