@@ -96,7 +96,7 @@ global_route -start_incremental
 repair_design -case_ports -slew_margin 10
 
 
-repair_timing -setup
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 
 # Pad the last hold misses
