@@ -9,11 +9,10 @@ macros. It runs at 1.0 GHz on ``dsp_clk``. Ports and registers are in the
 Mindoro-EQ interface description, and the arithmetic, clocks and resets in the
 Mindoro-EQ specification.
 
-The slice is signed off. The top passes every check of its sign-off run but
-the static drop, which is still over its share (see Open items). The figures
-below come from the layout of commit 89b0664 for the top and of commit db3ebf3
-for the slice. Each table names the run that made its figures, and the tables
-will be filled in again from the release layout. A figure marked *estimate*
+Both levels are signed off for release 1.0 (SIGNOFF PASS at both levels). The figures below
+come from the release build, which started from an empty build folder: the
+slice of commit 1e95843 and the top of commit b10849f (runs/release_1_0.rst).
+Each table names the run that made its figures. A figure marked *estimate*
 passes through an SRAM view of the kit, which exists for the typical corner
 only.
 
@@ -158,8 +157,7 @@ The scan ports take 40% of the period of their chain's clock in both modes.
 The slice's own ports are registered inside the slice. Its constraints give
 the top 75% of the cycle ahead of a slice input and 80% after a slice output.
 
-The top's sign-off run on the layout of commit 89b0664 (mindoro_eq sign-off 2)
-met these budgets:
+The top's sign-off run of release 1.0 (commit b10849f) met these budgets:
 
 .. list-table::
    :header-rows: 1
@@ -167,13 +165,13 @@ met these budgets:
    * - item
      - result
    * - setup, ``func``
-     - +9.0 ps at SS
+     - +20.1 ps at SS
    * - hold, ``func``
-     - +1.3 ps at FF
+     - +6.9 ps at FF
    * - hold, ``shift``
-     - +20.6 ps at SS, +1.3 ps at FF
+     - +17.2 ps at SS, +6.9 ps at FF
    * - port skew
-     - 103 ps
+     - 6 ps to 13 ps in ``func`` (limit 50 ps), 148 ps in ``shift`` (limit 500 ps)
    * - slew, capacitance and fanout
      - no pin over its limit in either mode at any corner
 
@@ -215,8 +213,8 @@ the pin along the south band to the clock-control cluster in the middle
 channel, and eight branches of equal length, layers and buffers take it from
 the regional gates to the slices' ``clk`` pins. The trunk's route, cells and
 derivation are given in the Trunk plan. The project's clock check
-(``make check-clock-targets``) measured it on the layout of commit 89b0664
-(mindoro_eq sign-off 2):
+(``make check-clock-targets``) measured it on the release layout (commit
+b10849f):
 
 .. list-table::
    :header-rows: 1
@@ -226,25 +224,25 @@ derivation are given in the Trunk plan. The project's clock check
      - result
    * - insertion, ``dsp_clk`` pin to any sink, SS
      - 600 ps
-     - 529.9 ps, at an SRAM clock pin
+     - 540.1 ps, at an SRAM clock pin
    * - skew within each slice, SS
      - 80 ps
      - 15.5 ps
    * - skew across the block, SS
      - 100 ps
-     - 75.6 ps over 29,154 registers
+     - 85.0 ps over 29,154 registers
    * - trunk arrivals at the eight slice ``clk`` pins, SS
      - within 20 ps
-     - 290.2 to 299.7 ps (9.5 ps apart)
+     - 291.1 to 298.7 ps (7.5 ps apart)
    * - trunk arrivals at the eight slice ``clk`` pins, FF
      - within 20 ps
-     - 178.0 to 183.5 ps (5.5 ps apart)
+     - 178.5 to 183.3 ps (4.8 ps apart)
    * - regional gate enables, setup slack at SS
      - positive
-     - 452.7 to 501.2 ps
+     - 385.6 to 477.1 ps
    * - regional gate enables, hold slack at FF
      - positive
-     - 202.9 to 222.5 ps
+     - 220.8 to 249.7 ps
 
 The symbol outputs are timed from the mean arrival of ``dsp_clk`` at the
 registers, so the clock that the FEC receives must be balanced against this
@@ -297,9 +295,8 @@ The twelve chains each stay inside one clock domain. The kit's scan flop has
 only an inverted output, so a chain's polarity is the parity of its
 inversions, which the layout can change. The lengths and polarities below were
 traced and shifted by the project's scan check (``make checks``, scan shift)
-on the top's ECO netlist of commit 89b0664 with the slice netlist of commit
-db3ebf3. Take them again from the release netlist before you generate
-patterns.
+on the release netlists (top of commit b10849f, slice of commit 1e95843).
+Take them again from any later netlist before you generate patterns.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +357,9 @@ from a bump array, which the chip's grid must provide:
      - 16 um on M9
    * - connection to the mesh
      - a via array over the pad's whole height on every M9 strap of the pad's
-       rail that the pad covers (five feed points 3.5 um apart in the
-       analysis)
+       rail that the pad covers by 0.5 um or more (five feed points 3.5 um
+       apart in the middle of the covered part, in the analysis); 680 feed
+       points on VDD and 700 on VSS
 
 ``flow/mindoro_eq/bumps.tcl`` places the array from the die size, and
 ``make ir-mindoro_eq`` writes each feed point to
@@ -384,20 +382,20 @@ the testbench.
      - value
      - run
    * - block at full load (workload)
-     - 225.8 mW, *estimate*
-     - mindoro_eq sign-off 2, whole run on the layout of 89b0664, with each
-       slice at its own run's 15.33 mW
+     - 226.8 mW, *estimate*
+     - top sign-off run of release 1.0, with each slice at its own run's
+       15.33 mW
    * - one slice at full load
      - 15.3 mW
-     - eq_slice sign-off 2, db3ebf3
+     - slice sign-off run of release 1.0
    * - standard cells at full load
-     - 178.393 mW, *estimate*
-     - ``make checks``, gated idle, on the layouts of db3ebf3 and 89b0664
+     - 179.847 mW, *estimate*
+     - ``make checks``, gated idle, on the release layouts
    * - standard cells at gated idle
-     - 12.900 mW, *estimate*
+     - 13.188 mW, *estimate*
      - as above
    * - gated idle against full load
-     - 7.2% (limit 18%), *estimate*
+     - 7.3% (limit 18%), *estimate*
      - as above
 
 The gated idle state has no valid samples, every slice gate closed and
@@ -415,15 +413,16 @@ the macros' typical-only views.
    * - ``eq_slice``
      - 1.0%
      - 0.08% (0.51 mV), both rails within the limit
-     - eq_slice sign-off 1
+     - slice sign-off run of release 1.0
    * - ``mindoro_eq``
      - 2.0%
-     - 3.07% (19.3 mV) on VDD and 3.38% (21.3 mV) on VSS, *estimate*
-     - mindoro_eq sign-off 2
+     - 1.68% (10.6 mV) on VDD and 1.66% (10.4 mV) on VSS, at FIFO macros 1 and 5, *estimate*
+     - top sign-off run of release 1.0
 
-The top's drop analysis takes each ``fakeregfile_64x64`` at an assumed 3 mW
-and each ``fakeram_256x128`` at 6 mW (Mindoro-EQ specification, Power and
-drop).
+The top's drop analysis takes each SRAM at its Liberty power at the workload
+plus the specification's assumed figure, 3 mW for a ``fakeregfile_64x64`` and
+6 mW for a ``fakeram_256x128`` (Mindoro-EQ specification, Power and drop),
+which comes to about 8.6 mW for each FIFO macro.
 
 Open items
 ----------
@@ -434,17 +433,14 @@ Open items
    * - item
      - status
      - run
-   * - static drop at the top: 3.07% on VDD and 3.38% on VSS against 2.0%,
-       worst at the west FIFO macros (``u_sample_fifo.g_bank[1]`` and
-       ``g_bank[0]``)
-     - open, being worked on. A trial grid with 2.0 um M9 straps and denser
-       SRAM M5 straps read 2.25% and 2.63% before its ECO, whose legalization
-       then failed, so it is not in the flow.
-     - mindoro_eq sign-off 2
    * - DRC of the top
      - the rule deck ran on 267 of the die's 1,334 windows and found no
        marker. A marker outside them would not have been seen.
-     - mindoro_eq sign-off 2
+     - top sign-off run of release 1.0
+   * - DRC of the slice
+     - the rule deck ran on all of the die's 88 windows in all, over
+       several draws, and found no marker.
+     - slice sign-off run and ``--seed`` runs, runs/release_1_0.rst
    * - SRAM views
      - typical only, so power, drop and the slack of paths through a macro
        are estimates. The macros are timed with a 10% derate each way

@@ -308,8 +308,8 @@ in one slice only, its stale ``symbol_valid`` after a short reset never
 reaches the ports, because the top takes a block only when all eight slices
 are valid and the other seven were reset.
 
-The ``fifo_resets`` run was added after these figures were taken, and the
-mutant and coverage runs have not been repeated with it.
+The ``fifo_resets`` run was added after these figures were taken. The
+mutant and coverage checks of the release 1.0 sign-off runs include it.
 
 Each survivor was answered with a check in the run that fits it:
 

@@ -129,3 +129,24 @@ page give the cause and the outcome of each run that decided something.
      - 0
      - 0 router violations, deck not run
      - not counted
+   * - `release 1.0, slice <release_1_0.rst>`_
+     - ``eq_slice``
+     - 1e95843
+     - clean build folder, whole sign-off run, SIGNOFF PASS
+     - +11.4
+     - 0
+     - +5.0
+     - 0
+     - 0 (all 88 windows over nine draws)
+     - 4,594.7
+   * - `release 1.0, top <release_1_0.rst>`_
+     - ``mindoro_eq``
+     - b10849f
+     - same build folder, top rebuilt from the floorplan, whole sign-off run,
+       SIGNOFF PASS
+     - +20.1
+     - 0
+     - +6.9 (FF, both modes)
+     - 0
+     - 0 (267 of 1,334 windows)
+     - 8,472.5 (top cells)

@@ -23,16 +23,16 @@ mindoro_eq,bench_load_end_ns,4925
 mindoro_eq,bench_load_start_ns,1125
 mindoro_eq,bench_symbol_rate_gbd,8
 mindoro_eq,bench_tap_loop_cycles,12
-mindoro_eq,cell_area_um2,8048.79
+mindoro_eq,cell_area_um2,8472.48
 mindoro_eq,core_area_um2,126522
 mindoro_eq,die_area_um2,128106
 mindoro_eq,excepted_endpoints,1974
 mindoro_eq,exceptions,14
-mindoro_eq,hold_slack_ns,0.001258
+mindoro_eq,hold_slack_ns,0.00688
 mindoro_eq,max_delays_ns,1
 mindoro_eq,period_ns,1
-mindoro_eq,power_mw,225.806
-mindoro_eq,setup_slack_ns,0.009018
+mindoro_eq,power_mw,226.849
+mindoro_eq,setup_slack_ns,0.020134
 mindoro_eq,synth_cells,35202
 mindoro_eq,timed_endpoints,41437
-mindoro_eq,wire_length_um,1.10868e+06
+mindoro_eq,wire_length_um,1.09406e+06
