@@ -41,8 +41,9 @@ signoff`` builds both in that order.
      - ``build/eq_slice/eq_slice_{slow,fast,typical}.lib``
      - ``build/mindoro_eq/mindoro_eq_{slow,fast,typical}.lib``
    * - netlist
-     - ``build/eq_slice/final.v``
-     - ``build/mindoro_eq/final.v`` (after the ECO)
+     - ``build/eq_slice/final.v``, also ``views/eq_slice.v``
+     - ``build/mindoro_eq/eco.v``, also ``views/mindoro_eq.v`` (the ECO's;
+       ``final.v`` is the routed netlist before the ECO)
    * - parasitics (SPEF), one file a corner
      - ``build/eq_slice/views/eq_slice_{slow,fast,typical}.spef``
      - ``build/mindoro_eq/views/mindoro_eq_{slow,fast,typical}.spef``
@@ -61,6 +62,19 @@ view is written in a session with one corner loaded and without the port
 drivers of the constraints, because a driver on a clock port would count into
 every arc of the view. The views keep the scan arcs beside the functional ones,
 because ``scan_en`` is left free while they are written.
+
+Every view of the release build was read back once by ``make
+readback-eq_slice readback-mindoro_eq`` (11 of 11 views at each level): the
+LEF and each corner's Liberty view in the timer with a host netlist (the top's
+netlist for the slice, a wrapper of one instance for the top), each corner's
+SPEF with the level's netlist, the SDC of each mode, and the GDS in the layout
+viewer. Two limits of the top's Liberty views were seen while writing them and
+were not checked further: the timing-model writer leaves out the exceptions
+that end on a pin (the crossing ``set_max_delay`` and ``set_false_path``
+commands), so the view can be tighter than the block on those paths, and the
+views carry no arcs on ``scan_clk``, so shift-mode timing at the chip level
+needs the netlist with its SPEF. The three SPEF files of a level come from the
+kit's single set of RC rules and differ only in rounding.
 
 The top's stream takes the slice's stream as the drawing of its eight copies.
 The kit's SRAMs have no drawing, so the ten macro cells in
