@@ -158,6 +158,28 @@ The slice's seed runs read the working build folder's slice, whose DEF is the
 same file as the release build's. The top's further draws were not run in the
 time left; a run of one draw takes about 36 minutes on 8 cores.
 
+Release bar
+-----------
+
+``signoff run signoff/eq_slice.toml --release -j 8`` on the same build
+(commit 1e95843) ended::
+
+   FAIL  mutants      1 of 2 items passed
+           fail control: 66.667 % (at least 70), 4 of 6 caught (0 others proved equivalent)
+           note: survivor 92 (control): rtl/slice/eq_slice.sv:45: reset_q stuck at 1
+           note: survivor 94 (control): rtl/slice/eq_slice.sv:58: reset_q stuck at 1 as the condition of 'valid_q <= '0;'
+   SIGNOFF FAIL eq_slice (not signed off): 27 passed; failed: mutants
+
+At a release only the slice's own bench counts, and it did not look at the
+outputs while the slice was in reset, so the windows in flight drained
+unseen. Commit 1af5c70 adds that check. A later ``--only bench,mutants`` run
+lists both mutants as caught by the slice's bench, but its note for the own
+bench still reads 66.7% for the control group, which is not explained, and
+the release run has not been repeated. The top's release run
+(``--release``) was started on the build of b10849f and had passed every
+check up to power when this record was written; its end is not recorded
+here.
+
 Not checked
 -----------
 
