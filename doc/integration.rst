@@ -455,6 +455,11 @@ Open items
      - the rule deck ran on all of the die's 88 windows in all, over
        several draws, and found no marker.
      - slice sign-off run and ``--seed`` runs, runs/release_1_0.rst
+   * - release bar (``--release``)
+     - the slice's release run failed its control mutants by its own bench
+       (4 of 6, at least 70%); the bench now checks the outputs in reset, and
+       the run has not been repeated. The top's release run was not finished.
+     - runs/release_1_0.rst
    * - SRAM views
      - typical only, so power, drop and the slack of paths through a macro
        are estimates. The macros are timed with a 10% derate each way
