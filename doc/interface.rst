@@ -130,7 +130,9 @@ Slice ports
 -----------
 
 Every data port of ``eq_slice`` is registered at the slice boundary, so the
-top's wires get nearly a full cycle.
+top's wires get nearly a full cycle. ``rst_n`` is registered too, and the
+three valid outputs are low from the second ``clk`` edge that sees it low,
+so no window leaves a slice in reset.
 
 .. list-table::
    :header-rows: 1
