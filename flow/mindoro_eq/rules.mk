@@ -12,6 +12,12 @@ mindoro_eq_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFOR
 mindoro_eq_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	$(SLICE_VIEWS_DIR)/eq_slice.lef
 
+# Build the slice's views first when synthesis reads them. Continuous integration
+# gives other views on the command line and so skips the slice's layout.
+ifneq ($(filter $(SLICE_VIEWS_DIR)/%,$(mindoro_eq_MACRO_LIBS)),)
+synth-mindoro_eq: views-eq_slice
+endif
+
 # Layout stages
 # Besides the common inputs, each stage depends on the top's own scripts and on the
 # slice views, so a new slice abstract replaces the top's floorplan.
