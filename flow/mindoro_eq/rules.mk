@@ -12,10 +12,10 @@ mindoro_eq_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFOR
 mindoro_eq_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	$(SLICE_VIEWS_DIR)/eq_slice.lef
 
-# Build the slice's views first when synthesis reads them. Continuous integration
+# Build the slice's hand-off first when synthesis reads its views. Continuous integration
 # gives other views on the command line and so skips the slice's layout.
 ifneq ($(filter $(SLICE_VIEWS_DIR)/%,$(mindoro_eq_MACRO_LIBS)),)
-synth-mindoro_eq: views-eq_slice
+synth-mindoro_eq: handoff-eq_slice
 endif
 
 # Layout stages
