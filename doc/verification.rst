@@ -2,10 +2,8 @@ Mindoro-EQ verification
 =======================
 
 The top-level testbench ``mindoro_eq_tb`` drives ``mindoro_eq`` at its ports
-and checks it against the Mindoro-EQ specification and interface
-description. It is written from those documents, not from the RTL. Besides
-the top's ports it watches one behaviour of the slice ports that the
-interface description gives: no valid output while a slice is in reset. Every run
+only and checks it against the Mindoro-EQ specification and interface
+description. It is written from those documents, not from the RTL. Every run
 starts with the resets at their minimum lengths, prints one line per phase,
 and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
@@ -23,8 +21,8 @@ the slice alone:
        both CORDICs, derotation) and a tracker that follows the hypotheses
        that still match the symbols at the ports
    * - ``tb/mindoro_eq_tb.sv``
-     - clocks, pin drivers, port monitors, the monitor of the slices' valid
-       outputs in reset, the configuration packet driver and the twelve runs
+     - clocks, pin drivers, port monitors, the configuration packet driver
+       and the twelve runs
    * - ``tb/eq_slice_tb.sv``
      - ``eq_slice`` alone: the valid outputs of every window at their edges,
        and none after a reset of the shortest internal length
@@ -298,23 +296,17 @@ and after the checks listed further down were added to the bench.
    * - slice
      - mutants, control (bar 70% of those not proved equivalent)
      - 4 of 6
-     - 6 of 6, with the top-level bench alone
+     - 6 of 6, with the slice bench
    * - slice
      - lines, branches (bar 90%)
      - not measured
      - 100%, 100%
 
-An extra bench does not count at a release, so the slice's figures must
-come from the top-level bench alone. With a mutant in one slice only, a stale
-``symbol_valid`` after a reset never reaches the top's ports, because the top
-takes a block only when all eight slices are valid and the other seven were
-reset. The top-level bench therefore watches each slice's three valid outputs
-and fails when one is high from the fourth ``clk`` edge of the slice's reset
-on, two edges later than the interface description allows, to stay clear of
-the order in which a zero-delay netlist updates the gated clock and the reset
-flop. With that monitor the slice's ``--only bench,mutants,coverage`` run gave
-30 of 30 and 6 of 6 by the top-level bench alone, and 100% of lines and
-branches.
+An extra bench does not count at a release. There the slice's control figure
+is that of the top-level bench alone, 4 of 6, below its bar: with the mutant
+in one slice only, its stale ``symbol_valid`` after a short reset never
+reaches the ports, because the top takes a block only when all eight slices
+are valid and the other seven were reset.
 
 The ``fifo_resets`` run was added after these figures were taken. The
 mutant and coverage checks of the release 1.0 sign-off runs include it.
@@ -337,9 +329,7 @@ Each survivor was answered with a check in the run that fits it:
        ``cfg_clk`` copy (``eq_config``)
      - ``reset_lengths``: every register read back after each reset sweep
    * - the slice's valid pipeline not cleared by its reset (``eq_slice``)
-     - every run of the top-level bench: no valid output at a slice's ports
-       from the fourth edge of its reset; slice bench: the same after a
-       24-cycle reset
+     - slice bench: no valid output after a 24-cycle reset
 
 These survivors cannot be caught at the ports, for the reasons given:
 
