@@ -23,50 +23,24 @@
     "sync": true
   },
   "bench": {
-    "top": "mindoro_eq_tb",
+    "top": "eq_slice_tb",
     "files": [
-      "rtl/common/eq_sync.sv",
-      "rtl/common/eq_clock_gate.sv",
-      "rtl/common/eq_clock_mux.sv",
-      "rtl/common/eq_sram_fifo.sv",
-      "rtl/common/eq_sram_history.sv",
-      "rtl/top/eq_reset_sync.sv",
-      "rtl/top/eq_clock_control.sv",
-      "rtl/top/eq_config.sv",
-      "rtl/top/eq_adc_capture.sv",
-      "rtl/top/eq_sample_fifo.sv",
-      "rtl/top/eq_window_builder.sv",
-      "rtl/top/eq_tap_update.sv",
-      "rtl/top/eq_lock_detect.sv",
-      "rtl/top/eq_carrier_phase.sv",
-      "rtl/top/eq_tap_history.sv",
-      "rtl/top/eq_symbol_output.sv",
-      "rtl/top/mindoro_eq.sv",
       "tb/eq_tb_pkg.sv",
-      "tb/mindoro_eq_tb.sv"
+      "tb/eq_slice_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/workload"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
+      "+test=valid",
       "+test=workload",
-      "+test=idle",
-      "+test=converge",
-      "+test=resets",
-      "+test=reset_lengths",
-      "+test=xstart",
-      "+test=sleep",
-      "+test=freeze",
-      "+test=history",
-      "+test=fifo",
-      "+test=registers"
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
-    "timescale": "1ns/1ps",
-    "instance": "dut.u_slice_0"
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/eq_model.py",

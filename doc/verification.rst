@@ -24,8 +24,9 @@ the slice alone:
      - clocks, pin drivers, port monitors, the configuration packet driver
        and the twelve runs
    * - ``tb/eq_slice_tb.sv``
-     - ``eq_slice`` alone: the valid outputs of every window at their edges,
-       and none after a reset of the shortest internal length
+     - ``eq_slice`` alone, the slice's own bench: every output word against
+       the slice arithmetic, the valid outputs of every window at their
+       edges, and none in a reset of the shortest internal length
 
 How the checks work
 -------------------
@@ -249,11 +250,40 @@ for all twelve runs, of which ``fifo_resets`` took 2.0 s. Add
 ``+trace_port`` to print every word on the configuration port, and
 ``+verbose`` to print each hypothesis that a block rejects.
 
-The slice bench is built the same way from the files of
-``designs/eq_slice.json`` and ``tb/eq_slice_tb.sv`` (top ``eq_slice_tb``) and
-has one run, ``+test=valid``, of well under a second. The slice's sign-off
-configuration lists it as an extra bench, so that its mutants and coverage
-count it.
+Slice bench
+~~~~~~~~~~~
+
+The slice has a bench of its own, ``eq_slice_tb``, built the same way from
+the files of ``designs/eq_slice.json``. It drives the slice's ports as the
+top does and keeps the port values of every edge. Each output word is
+compared with the slice arithmetic of the Mindoro-EQ specification (FIR,
+modulus error and its size, sign gradients, fourth power, derotation and
+soft symbols), computed from the window and taps taken at the window's edge,
+``radius`` at edge 5 and ``carrier_data`` at edge 24. The valid outputs must
+come exactly at their edges, and none may be high from the fourth edge of a
+reset on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives
+   * - ``valid``
+     - random windows at rates of 1 to 4 in 4 cycles, each round ended by a
+       24-cycle reset in traffic
+   * - ``workload``
+     - the sample words of the workload case as slice 0 sees them, every
+       cycle for 3,999 blocks, with the case's taps of each block and a
+       carrier that turns by 1/4096 of a cycle a block; its activity gives
+       the slice's power
+   * - ``random`` (seeds 1, 2, 3)
+     - full-range and small taps, taps and carrier new in every cycle, zero
+       windows with zero ``radius``, ``radius`` equal to a window's modulus,
+       samples, taps and carrier at their limits, and a reset in traffic
+
+``radius`` changes only after 40 idle cycles, because the top holds it
+static while windows are in flight. In the sign-off command's bench check
+the five runs took 0.13 s of simulation together.
 
 The four-state simulator runs the same files and plusargs. Its command line,
 and the options that start the design from a random two-state value, are in
@@ -296,17 +326,21 @@ and after the checks listed further down were added to the bench.
    * - slice
      - mutants, control (bar 70% of those not proved equivalent)
      - 4 of 6
-     - 6 of 6, with the slice bench
+     - 6 of 6, by the slice's own bench
    * - slice
      - lines, branches (bar 90%)
      - not measured
      - 100%, 100%
 
-An extra bench does not count at a release. There the slice's control figure
-is that of the top-level bench alone, 4 of 6, below its bar: with the mutant
-in one slice only, its stale ``symbol_valid`` after a short reset never
-reaches the ports, because the top takes a block only when all eight slices
-are valid and the other seven were reset.
+At a release only a level's own bench counts. The slice was first tested
+where it stands, by the top-level bench, which caught 4 of its 6 control
+mutants, below the bar of 70%. The two survivors (``reset_q`` stuck at 1)
+leave stale valid bits in the slice's pipeline during a reset, which never
+reach the top's ports: the internal reset lasts longer than the pipeline,
+and the top takes a block only when all eight slices are valid. The slice
+therefore got its own bench. With it, sign-off's design, bench, mutants and
+coverage checks of the slice gave 30 of 30 and 6 of 6 mutants and 100% of
+lines and branches, all by the slice's own bench.
 
 The ``fifo_resets`` run was added after these figures were taken. The
 mutant and coverage checks of the release 1.0 sign-off runs include it.
@@ -329,7 +363,7 @@ Each survivor was answered with a check in the run that fits it:
        ``cfg_clk`` copy (``eq_config``)
      - ``reset_lengths``: every register read back after each reset sweep
    * - the slice's valid pipeline not cleared by its reset (``eq_slice``)
-     - slice bench: no valid output after a 24-cycle reset
+     - slice bench: no valid output from the fourth edge of a 24-cycle reset
 
 These survivors cannot be caught at the ports, for the reasons given:
 

@@ -6,16 +6,6 @@ synth = "build/eq_slice/synth.v"
 def = "build/eq_slice/final.def"
 gds = "build/eq_slice/final.gds"
 
-# The slice is tested where it stands, in the top's bench, so the top's
-# memories need their simulation models here too.
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/macros/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["rtl/macros/fakeram_256x128.v"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/eq_slice.sdc"]
@@ -41,10 +31,3 @@ output_pct = [0, 80]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
-
-# The slice's own valid pipeline across a reset of the shortest internal
-# length, which the top's bench cannot show for one slice alone.
-[[extra_bench]]
-top = "eq_slice_tb"
-files = ["tb/eq_slice_tb.sv"]
-plusargs = ["+test=valid"]
