@@ -192,12 +192,12 @@ drop, third grid" gives the analysis.
 
 The static drop limit at the top is 2.0% of 0.63 V, 12.6 mV. ``make
 ir-mindoro_eq`` estimates it on the placed top at SS with the top's own cells at
-an activity of 0.2, 15.3 mW for each slice (its own sign-off run, since its
+an activity of 0.2, 18.0 mW for each slice (its own sign-off run, since its
 view carries no power), 8.6 mW for a FIFO macro and 6.2 mW for a history macro
 (Liberty at the workload plus the specification's figure, as sign-off counts
 them), M8 and M9 at M7's sheet resistance, and the clock drivers at 50 uW each,
-since before the tree the whole clock load falls on them. On the current grid
-it reads:
+since before the tree the whole clock load falls on them. On the placement of
+release 1.0 it reads:
 
 .. list-table::
    :header-rows: 1
@@ -206,11 +206,11 @@ it reads:
      - worst drop
      - where
    * - VDD
-     - 10.4 mV (1.65%); 9.1 mV at FIFO macro 1
-     - clock-control cluster, centre of the array
+     - 10.4 mV (1.64%)
+     - clock-control cluster, centre of the array (history gate)
    * - VSS
-     - 11.1 mV (1.76%)
-     - clock-control cluster
+     - 10.7 mV (1.70%)
+     - clock-control cluster (gate of slice 3)
 
 These figures are estimates: the cluster's clock drivers carry an assumed
 power, the SRAM views are typical only, and the router's own drop analysis read

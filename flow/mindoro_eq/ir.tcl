@@ -10,12 +10,12 @@ estimate_parasitics -placement
 
 # Set the powers
 # The top's own cells take their power at a switching activity of 0.2. The slice
-# view carries no power, so each slice takes the 15.3 mW of its own sign-off run.
+# view carries no power, so each slice takes the 18.0 mW of its own sign-off run.
 # Sign-off adds the specification's 3 mW and 6 mW to what the SRAMs' Liberty
 # gives at the workload, about 5.6 mW for a FIFO macro and 0.2 mW for a history
 # macro, so the SRAMs take 8.6 mW and 6.2 mW.
 set_power_activity -global -activity 0.2
-set slice_power 15.3e-3
+set slice_power 18.0e-3
 for {set j 0} {$j < 8} {incr j} {
     set_pdnsim_inst_power -inst u_slice_$j -power $slice_power -corner slow
 }
