@@ -4,6 +4,7 @@
 import argparse
 import glob
 import os
+import statistics
 import sys
 
 import klayout.db as db
@@ -20,18 +21,21 @@ def windows(folder):
         top = layout.top_cell()
         if top is None:
             sys.exit(f"drc_windows: {path} has no top cell")
-        # Long shapes such as rails reach past a window, so the window is
-        # taken as the overlap of the boxes of the layers with many shapes.
-        box = None
+        # Long shapes such as straps reach past a window, and a marker layer can
+        # sit in one corner of it, so the window is placed at the median centre
+        # of the boxes of the layers with many shapes.
+        centres_x = []
+        centres_y = []
         for index in layout.layer_indexes():
             region = db.Region(top.begin_shapes_rec(index))
             if region.count() < 50:
                 continue
-            layer_box = region.bbox().to_dtype(layout.dbu)
-            box = layer_box if box is None else box & layer_box
-        if box is None or box.empty():
+            centre = region.bbox().to_dtype(layout.dbu).center()
+            centres_x.append(centre.x)
+            centres_y.append(centre.y)
+        if not centres_x:
             sys.exit(f"drc_windows: {path} has no window")
-        found.add((round(box.center().x), round(box.center().y)))
+        found.add((round(statistics.median(centres_x)), round(statistics.median(centres_y))))
     return found
 
 
