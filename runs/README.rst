@@ -129,17 +129,18 @@ page give the cause and the outcome of each run that decided something.
      - 0
      - 0 router violations, deck not run
      - not counted
-   * - `release 1.0, slice <release_1_0.rst>`_
+   * - `release 1.0 first build, slice <release_1_0.rst>`_
      - ``eq_slice``
      - 1e95843
-     - clean build folder, whole sign-off run, SIGNOFF PASS
+     - clean build folder, whole sign-off run, SIGNOFF PASS; ``--release``
+       failed (control mutants by its own bench)
      - +11.4
      - 0
      - +5.0
      - 0
-     - 0 (all 88 windows over nine draws)
+     - 0
      - 4,594.7
-   * - `release 1.0, top <release_1_0.rst>`_
+   * - `release 1.0 first build, top <release_1_0.rst>`_
      - ``mindoro_eq``
      - b10849f
      - same build folder, top rebuilt from the floorplan, whole sign-off run,
@@ -149,4 +150,25 @@ page give the cause and the outcome of each run that decided something.
      - +6.9 (FF, both modes)
      - 0
      - 0 (267 of 1,334 windows)
+     - 8,472.5 (top cells)
+   * - `release 1.0, slice <release_1_0.rst>`_
+     - ``eq_slice``
+     - dbedb75
+     - ``make signoff`` from a clean clone and an empty build folder,
+       SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +11.4
+     - 0
+     - +5.0
+     - 0
+     - 0 (all 88 windows over nine draws)
+     - 4,594.7
+   * - `release 1.0, top <release_1_0.rst>`_
+     - ``mindoro_eq``
+     - dbedb75
+     - the same invocation, SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +20.1
+     - 0
+     - +6.9 (FF, both modes)
+     - 0
+     - 0 (770 of 1,334 windows over eleven draws)
      - 8,472.5 (top cells)
