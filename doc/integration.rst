@@ -9,9 +9,10 @@ macros. It runs at 1.0 GHz on ``dsp_clk``. Ports and registers are in the
 Mindoro-EQ interface description, and the arithmetic, clocks and resets in the
 Mindoro-EQ specification.
 
-Both levels are signed off for release 1.0 (SIGNOFF PASS at both levels). The figures below
-come from the release build, which started from an empty build folder: the
-slice of commit 1e95843 and the top of commit b10849f (runs/release_1_0.rst).
+Both levels are signed off for release 1.0, commit dbedb75 (SIGNOFF PASS at
+both levels). The figures below come from its release build, ``make
+signoff`` from a clean clone into an empty build folder (runs/release_1_0.rst).
+Its routed top is the same file as the layout of commit b10849f.
 Each table names the run that made its figures. A figure marked *estimate*
 passes through an SRAM view of the kit, which exists for the typical corner
 only.
@@ -171,7 +172,7 @@ The scan ports take 40% of the period of their chain's clock in both modes.
 The slice's own ports are registered inside the slice. Its constraints give
 the top 75% of the cycle ahead of a slice input and 80% after a slice output.
 
-The top's sign-off run of release 1.0 (commit b10849f) met these budgets:
+The top's sign-off run of release 1.0 met these budgets:
 
 .. list-table::
    :header-rows: 1
@@ -227,8 +228,7 @@ the pin along the south band to the clock-control cluster in the middle
 channel, and eight branches of equal length, layers and buffers take it from
 the regional gates to the slices' ``clk`` pins. The trunk's route, cells and
 derivation are given in the Trunk plan. The project's clock check
-(``make check-clock-targets``) measured it on the release layout (commit
-b10849f):
+(``make check-clock-targets``) measured it on the release layout:
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +309,7 @@ The twelve chains each stay inside one clock domain. The kit's scan flop has
 only an inverted output, so a chain's polarity is the parity of its
 inversions, which the layout can change. The lengths and polarities below were
 traced and shifted by the project's scan check (``make checks``, scan shift)
-on the release netlists (top of commit b10849f, slice of commit 1e95843).
+on the release netlists.
 Take them again from any later netlist before you generate patterns.
 
 .. list-table::
@@ -396,12 +396,12 @@ the testbench.
      - value
      - run
    * - block at full load (workload)
-     - 226.8 mW, *estimate*
+     - 248.1 mW, *estimate*
      - top sign-off run of release 1.0, with each slice at its own run's
-       15.33 mW
+       17.99 mW
    * - one slice at full load
-     - 15.3 mW
-     - slice sign-off run of release 1.0
+     - 17.99 mW
+     - slice sign-off run of release 1.0, on the slice bench's workload
    * - standard cells at full load
      - 179.847 mW, *estimate*
      - ``make checks``, gated idle, on the release layouts
@@ -426,7 +426,7 @@ the macros' typical-only views.
      - run
    * - ``eq_slice``
      - 1.0%
-     - 0.08% (0.51 mV), both rails within the limit
+     - 0.083% (0.52 mV) on VDD and 0.076% (0.48 mV) on VSS
      - slice sign-off run of release 1.0
    * - ``mindoro_eq``
      - 2.0%
@@ -448,18 +448,30 @@ Open items
      - status
      - run
    * - DRC of the top
-     - the rule deck ran on 267 of the die's 1,334 windows and found no
-       marker. A marker outside them would not have been seen.
-     - top sign-off run of release 1.0
+     - the rule deck reads a sample of the die's windows in each run. Over
+       the release run and further draws it read 770 of the 1,334
+       windows and found no marker
+       that stock blocks do not also show. A marker outside them would not
+       have been seen.
+     - top sign-off run of release 1.0 and ``--seed`` runs,
+       runs/release_1_0.rst
    * - DRC of the slice
-     - the rule deck ran on all of the die's 88 windows in all, over
-       several draws, and found no marker.
-     - slice sign-off run and ``--seed`` runs, runs/release_1_0.rst
-   * - release bar (``--release``)
-     - the slice's release run failed its control mutants by its own bench
-       (4 of 6, at least 70%); the bench now checks the outputs in reset, and
-       the run has not been repeated. The top's release run was not finished.
-     - runs/release_1_0.rst
+     - the rule deck read all 88 windows of the die over nine draws and
+       found no marker that stock blocks do not also show.
+     - slice sign-off run of release 1.0 and ``--seed`` runs,
+       runs/release_1_0.rst
+   * - mutants of the top
+     - three survivors, which Mindoro-EQ verification, Mutants and coverage,
+       explains as unobservable at the ports
+     - top sign-off run of release 1.0
+   * - timing views of the top
+     - no exceptions that end on a pin, and no ``scan_clk`` arcs (see
+       Hand-off views)
+     - read-back of release 1.0
+   * - ECO legalization
+     - the ECO's bounded moves of neighbouring cells have not been needed
+       on any layout so far, so that path of the script has not run
+     - every ECO run
    * - SRAM views
      - typical only, so power, drop and the slack of paths through a macro
        are estimates. The macros are timed with a 10% derate each way

@@ -282,8 +282,9 @@ reset on.
        samples, taps and carrier at their limits, and a reset in traffic
 
 ``radius`` changes only after 40 idle cycles, because the top holds it
-static while windows are in flight. In the sign-off command's bench check
-the five runs took 0.13 s of simulation together.
+static while windows are in flight. The sign-off command's bench check,
+which builds the bench and runs all five, ended 31 s into the slice's
+release run.
 
 The four-state simulator runs the same files and plusargs. Its command line,
 and the options that start the design from a random two-state value, are in
