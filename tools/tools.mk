@@ -10,6 +10,11 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
 SYNTH_THREADS = 8
 SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 
+# Synthesis of a small patch module of a functional ECO, in RVT at the slow corner and for
+# area, since it has no clock. $(1) top module, $(2) netlist, $(3) sources.
+PATCH_LIBS = $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib*))
+synth_patch = gatesyn --top $(1) $(addprefix --lib ,$(PATCH_LIBS)) --dont-use '*x1p*' --dont-use '*xp*' --same-polarity -o $(2) $(3)
+
 # Place and route, one stage script a run
 PNR_THREADS = 8
 PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
