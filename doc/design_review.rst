@@ -162,3 +162,78 @@ reference model (Mindoro-EQ reference model, Cases).
 Cases named by the reviewers but not yet settled by a run: the return from
 ``shift`` mode, IR hot spots at the FIFO macros, and M7 capacity at
 ``TAPS = 7`` once the power via stacks are counted.
+
+Release 1.1
+-----------
+
+The plan of release 1.1, which adds the loss-of-lock count and the ``ID``
+revision by ECO on the routed top of release 1.0, with shift-mode views and
+capture timing, was reviewed against the requirements and the project at
+commit 75c4c78. Rows E1 to E5 are its failing cases. The sign-off and layout
+ECO of release 1.1 are recorded in ``runs/release_1_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - E1
+     - New flops clocked from "the tree of the configuration registers"
+       could land on ``cfg_clk``, or on ``dsp_clk`` behind the tap-update
+       gate. The first crosses domains with no synchronizer and fails
+       equivalence on the register's clock. The second misses the losses
+       during a freeze, because the detector keeps judging while frozen.
+     - serious
+     - the count is clocked from ungated ``dsp_clk`` leaves that already
+       clock the lock detector or the ``dsp_clk`` side of the configuration
+       unit, spread over enough leaves for the slew limit
+     - equivalence and crossing checks of the release 1.1 sign-off
+       (``runs/release_1_1.rst``); ``history``: losses with adaptation
+       frozen are counted
+   * - E2
+     - One bench cannot pass on both RTLs, because ``ID`` changes and the
+       new checks must fail on release 1.0. Edited in place, it breaks the
+       release 1.0 configuration, and a release 1.1 configuration that names
+       the release 1.0 design description proves the layout against the
+       release 1.0 RTL. The bench also has all twelve of its runs already.
+     - serious
+     - the RTL and bench changes are one patch under ``eco/``, applied to a
+       copy by ``make source-1_1``; the release 1.1 configuration has a
+       design description of its own; the new checks join the ``history``
+       run
+     - the release 1.1 bench passes on the patched RTL and fails on the
+       release 1.0 RTL, and the release 1.0 configuration passes its bench
+       check beside the patch (Mindoro-EQ verification, Release 1.1 bench on
+       the release 1.0 RTL)
+   * - E3
+     - A 16-bit saturating count needs over five million cycles to
+       saturate, far beyond the bench's 40 s. A loss in the cycle of
+       ``clear_status`` had no stated outcome, nor had a loss while the
+       history is already frozen.
+     - serious
+     - 8 bits held at 255; a loss in the clearing cycle leaves 1; every
+       loss counts, frozen or not
+     - ``history``: saturation, the clearing cycle and losses while frozen,
+       each against the bench model; the reference model's self-test
+   * - E4
+     - Drawing rule-deck seeds until every ECO window is read may never
+       end, because draws cluster, and eleven draws read only 770 of the
+       1,334 windows.
+     - minor
+     - seeds and time are fixed in advance; the ECO windows read and unread
+       are reported, and the unread ones listed as not checked
+     - ``runs/release_1_1.rst``
+   * - E5
+     - Routing the ECO with the stock router moves neighbouring wires and
+       the clock trunks, so the method itself breaks "the trunk stays as it
+       is".
+     - serious
+     - the changed nets are routed with every other wire held (special
+       nets from the DEF, the wiring spliced in), and any other wire that
+       moves is counted
+     - the frozen-layout figures of the release 1.1 sign-off and the trunk
+       arrivals of ``make checks`` (``runs/release_1_1.rst``)

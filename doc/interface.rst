@@ -3,7 +3,9 @@ Mindoro-EQ interface
 
 This page gives what you see at the ports and registers of Mindoro-EQ,
 fully enough to verify the block from it. The arithmetic and the timing
-behind it are in the Mindoro-EQ specification.
+behind it are in the Mindoro-EQ specification. It describes release 1.1,
+which differs from release 1.0 only in the revision in ``ID`` and the
+``LOCK_LOSSES`` register.
 
 Top ports
 ---------
@@ -267,8 +269,9 @@ Registers
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x4D51_0000 + TAPS``
-     - block identity and taps per arm
+     - ``0x4D51_0100 + TAPS``
+     - ``[7:0]`` taps per arm, ``[15:8]`` revision (1, and 0 at release
+       1.0), ``[31:16]`` block identity
    * - ``0x0001``
      - ``CONTROL``
      - RW
@@ -279,7 +282,8 @@ Registers
      - WO
      - 
      - ``[0]`` load_taps, ``[1]`` clear_status, ``[2]`` release_history;
-       each bit acts once when written as 1
+       each bit acts once when written as 1, and the bits of one write act
+       in the same ``dsp_clk`` cycle
    * - ``0x0003``
      - ``STEP``
      - RW
@@ -312,6 +316,11 @@ Registers
      - RO
      - 0
      - ``[7:0]`` next entry to write, ``[8]`` wrapped at least once
+   * - ``0x000A``
+     - ``LOCK_LOSSES``
+     - RO
+     - 0
+     - ``[7:0]`` losses of lock since the last clear, held at 255
    * - ``0x0040 + i``
      - ``INIT_TAP[i]``
      - RW
@@ -329,10 +338,16 @@ Registers
      - entry ``k`` of arm ``a``, ``HIST_WORDS`` words
 
 Unused bits of every register read as zero, and writes to them are
-ignored. ``clear_status`` clears
-``fifo_overflow``, ``fifo_underflow`` and ``packet_error``.
-``release_history`` clears ``history_frozen``. ``x_locked`` reads 1 once X
-first has loaded the Y arms, and is cleared by a load or a reset.
+ignored. ``clear_status`` clears ``fifo_overflow``, ``fifo_underflow``,
+``packet_error`` and ``LOCK_LOSSES``. ``release_history`` clears
+``history_frozen``. ``x_locked`` reads 1 once X first has loaded the Y arms,
+and is cleared by a load or a reset.
+
+``LOCK_LOSSES`` counts the losses of lock, the events that freeze the
+history, as the Mindoro-EQ specification gives in Lock detector. The
+``dsp_clk`` reset clears it too, and a ``cfg_clk`` reset alone keeps it.
+Release 1.0 has no ``LOCK_LOSSES``, and address ``0x000A`` is unmapped
+there.
 
 Requests that meet
 ------------------
@@ -354,6 +369,9 @@ Requests that meet
    * - write of ``INIT_TAP``
      - changes only the stored initial taps; the taps in use change at the
        next load
+   * - loss of lock in the cycle in which ``clear_status`` acts
+     - the clear goes first and the loss is counted, so ``LOCK_LOSSES``
+       reads 1
    * - ``load_taps`` and an adaptation update in the same cycle
      - the load wins, and the sums in flight are discarded
    * - ``load_taps`` while frozen

@@ -4,9 +4,14 @@ Mindoro-EQ reference model
 The reference model is a bit-exact Python description of the equalizer's
 arithmetic, written from the Mindoro-EQ specification. It computes what the
 ports carry: the windows, the FIR outputs, the trits and error sizes, the
-fourth powers, the carrier phase, the soft symbols, the taps and the lock
-state. A channel generator feeds it with simulated DP-QPSK, and a generator
-script writes the test cases that the testbench reads.
+fourth powers, the carrier phase, the soft symbols, the taps, the lock
+state and the count of losses of lock. A channel generator feeds it with
+simulated DP-QPSK, and a generator script writes the test cases that the
+testbench reads.
+
+The model follows release 1.1. Release 1.0 has no loss count and reads
+revision 0 in ``ID`` (``identity(revision=0)``). Neither reaches the case
+files, so the cases are the same for both releases.
 
 You need Python 3 with numpy and nothing else. Run every command below from
 the repository root. The model takes ``TAPS`` from the RTL package
@@ -51,6 +56,8 @@ is a Python or numpy integer, and every shift is arithmetic. For example::
      - the next accumulators
    * - ``LockDetector.step(errors, threshold)``
      - the decision on one block
+   * - ``identity(taps, revision)``
+     - the ``ID`` register, revision 1 unless given
    * - ``WindowBuilder.push(adc_word)``
      - the eight windows of one ADC word
 
@@ -63,12 +70,15 @@ give it ``STEP``, ``RADIUS``, ``LOCK_THRESHOLD``, ``x_first``, freeze,
 initial taps, ``SNAPSHOT_INTERVAL`` and the tap loop latency (12 by default).
 Window ``b`` is filtered with the taps after the updates of windows
 ``0 .. b-latency``. Each block gives its 192-bit symbol word, the taps in
-use, the carrier phase, the lock metric and state, and any snapshot
-written. Updates, lock decisions, the X first load and snapshots happen in
-the update slot ten cycles after a window's capture, in window order.
+use, the carrier phase, the lock metric and state, the count of losses of
+lock (``LOCK_LOSSES``), and any snapshot written. Updates, lock decisions,
+the X first load and snapshots happen in the update slot ten cycles after a
+window's capture, in window order.
 
 Between cycles you can call ``load()``, ``set_freeze()``,
-``set_snapshot_interval()`` and ``release_history()``. No window captured
+``set_snapshot_interval()``, ``release_history()`` and ``clear_status()``.
+A call acts in the next cycle, so a loss of lock decided in that cycle is
+counted after a ``clear_status()``. No window captured
 before a load or before the end of a freeze updates the taps, and the lock
 detector keeps judging every window. The configuration crossing makes the
 cycle of such a change uncertain at the ports, so the cases do not use
@@ -241,5 +251,9 @@ ends with the count of passed and failed checks. It compares the functions
 with values worked out by hand from the specification, the CORDICs with
 floating-point sine, cosine and arctangent, the vectorized slices with the
 scalar functions, and the block-level class with a plain loop over the
-scalar functions at latencies 10, 12 and 14. ``--inject-fault`` makes the
-tap update subtract, and the self-test must then report failures.
+scalar functions at latencies 10, 12 and 14. The loss-of-lock count is
+checked on bursts of channel words among zero words at ``RADIUS`` 0, where
+each burst loses lock: one count per loss, none for a load or the X first
+lock, ``clear_status()`` one cycle before, in and after the cycle of a loss,
+and the hold at 255. ``--inject-fault`` makes the tap update subtract, and
+the self-test must then report failures.

@@ -16,6 +16,11 @@ partitions, ``eq_slice``, each produce one symbol per polarization per cycle.
 Ports, registers and the configuration packets are given in the interface
 description (Mindoro-EQ interface).
 
+This specification describes release 1.1. It adds a count of the losses of
+lock (``LOCK_LOSSES``, address ``0x000A``) and a revision in ``ID[15:8]``,
+which reads 1 where release 1.0 reads 0. Release 1.1 is built as an ECO on the
+routed top of release 1.0, and the slice is the same in both.
+
 Sizing parameter
 ----------------
 
@@ -364,6 +369,16 @@ clear ``x_first``.
 A loss of lock freezes the tap history (``STATUS.history_frozen``) until
 the command ``release_history`` is written.
 
+Each loss of lock also adds one to ``LOCK_LOSSES``, an 8-bit count that
+stays at 255 once it gets there. Every loss counts, also while adaptation is
+frozen or the history is already frozen. A load, a reset and the X first
+lock are not losses. ``clear_status`` and the ``dsp_clk`` reset set the count
+to zero, and a loss in the cycle in which ``clear_status`` acts is counted
+after the clear (Mindoro-EQ interface, Requests that meet). The count is a
+register of the ``dsp_clk`` side of the configuration unit, clocked like the
+lock detector from the ungated ``dsp_clk`` tree. Release 1.0 has no such
+count.
+
 Tap history
 ~~~~~~~~~~~
 
@@ -591,7 +606,9 @@ corrected to the design, not the design to the estimate.
      - 266,266
      - 30,204
 
-The counts are those of ``build/eq_slice/synth.v`` and
+The counts are those of release 1.0, without the eight flops of
+``LOCK_LOSSES`` and their logic that release 1.1 adds to the configuration
+unit. They come from ``build/eq_slice/synth.v`` and
 ``build/mindoro_eq/synth.v``, synthesized from the RTL of commit 464e9c0 with
 the synthesis script and constraints of commit db3ebf3, in the clean rebuild
 that preceded the top's second whole sign-off run. The synthesis inputs have

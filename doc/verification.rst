@@ -7,6 +7,15 @@ description. It is written from those documents, not from the RTL. Every run
 starts with the resets at their minimum lengths, prints one line per phase,
 and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
+This page describes the bench of release 1.1. The RTL and bench of release
+1.0 under ``rtl/`` and ``tb/`` stay as they were released, and release 1.1
+is their copy with the ECO patch ``eco/release_1_1.patch`` applied. ``make
+source-1_1`` writes that copy into ``build/release_1_1/src`` and fails when
+the patch does not apply exactly, and ``designs/mindoro_eq_1_1.json`` names
+the files of the copy. The bench part of the patch adds the checks of the
+loss count and the ``ID`` revision (see below) to the ``history`` run and
+keeps ``0x000A`` out of the unmapped addresses of ``registers``.
+
 The top-level bench is made of two files, and a third holds a small bench of
 the slice alone:
 
@@ -17,9 +26,9 @@ the slice alone:
      - contents
    * - ``tb/eq_tb_pkg.sv``
      - a bit-exact model of the equalizer at block level (FIR, CMA trits, tap
-       update with the loop latency, X first, lock detector, fourth power,
-       both CORDICs, derotation) and a tracker that follows the hypotheses
-       that still match the symbols at the ports
+       update with the loop latency, X first, lock detector and loss count,
+       fourth power, both CORDICs, derotation) and a tracker that follows the
+       hypotheses that still match the symbols at the ports
    * - ``tb/mindoro_eq_tb.sv``
      - clocks, pin drivers, port monitors, the configuration packet driver
        and the twelve runs
@@ -91,6 +100,33 @@ The ``adc_rst_n`` sweep therefore runs eight offsets past that one. The
 cycles after the pin also crosses the word. The specification does not say
 which offsets drop the word, so the run prints it for each offset and checks
 only the bounds in the table below.
+
+Loss-of-lock count
+~~~~~~~~~~~~~~~~~~
+
+The bench model counts each loss of lock that it decides and holds the
+count at 255. ``LOCK_LOSSES`` is read and compared with every hypothesis only
+where no loss is pending, with the words stopped or while zero samples keep
+the design out of lock. A ``clear_status`` is written to the model only with
+no window in flight.
+
+Losses are made quickly with ``RADIUS`` at 0 and adaptation frozen. A block
+of zero samples then has no modulus error and is good, and a block of case
+words has error sizes near 63 and is bad. Bursts of 20 case words every 88
+words among zero samples lose lock once per burst and lock again in the 68
+zero words between them, so 258 losses take about 23,000 cycles.
+
+The cycle in which ``clear_status`` acts does not show at the ports, so the
+bench writes it together with ``release_history`` in one ``COMMAND`` write,
+whose bits act in the same cycle. A loss and ``release_history`` in the same
+cycle leave the history frozen (Mindoro-EQ specification, Tap history), so
+``STATUS.history_frozen`` after the write shows whether it landed at or
+before the loss, and ``LOCK_LOSSES`` must then read 1, and 0 otherwise. Each
+trial has two bursts, the first well before the write so that the count is
+not zero when the clear acts. The bursts move by one word, which is one
+``dsp_clk`` cycle, against a write at a fixed ``cfg_clk`` edge. A bisection
+over 64 shifts ends on two neighbouring shifts with different outcomes, and
+the later one put the write in the cycle of the second loss.
 
 Clocks
 ~~~~~~
@@ -193,8 +229,14 @@ Runs
        entries of every arm must equal the model's snapshots. After
        ``release_history`` the reads go next to the write pointer at an
        interval of 2, and the entries and the pointer count are checked once
-       the snapshots stop.
-     - history collisions
+       the snapshots stop. Then ``ID`` with its revision, and ``LOCK_LOSSES``
+       against the model (see above): after the first loss, after five
+       losses with adaptation frozen (the first freezes the history, the
+       other four find it frozen), after a load in lock and an X first lock,
+       after ``clear_status``, in each trial of the clearing sweep, after 258
+       losses (255), after ``cfg_rst_n`` (kept) and after ``dsp_rst_n``
+       (zero).
+     - history collisions, E1, E3
    * - ``+test=fifo``
      - ``fifo_underflow`` after 12 cycles without ``adc_valid``, with the
        symbols bit for bit across the gap, then ``clear_status``. Then
@@ -220,9 +262,10 @@ Runs
      - resets
    * - ``+test=registers``
      - the reset value of every register, and the read-back of every
-       read-write register after writes of five patterns. Read-only and
-       unmapped addresses, ``COMMAND`` reading zero, header bits 27:16 ignored
-       and ``INIT_TAP`` acting only at ``load_taps``. Every kind of bad packet
+       read-write register after writes of five patterns. Read-only (with
+       ``LOCK_LOSSES``) and unmapped addresses, ``COMMAND`` reading zero,
+       header bits 27:16 ignored and ``INIT_TAP`` acting only at
+       ``load_taps``. Every kind of bad packet
        must set ``packet_error`` without a response. Responses under back
        pressure must hold ``cfg_out`` stable, and no request is taken while a
        response waits.
@@ -232,8 +275,10 @@ Running the bench
 -----------------
 
 Verilator builds and runs it from the repository root, with the files of
-the design description ``designs/mindoro_eq.json`` (RTL, the simulation
-models in ``rtl/macros``, then the two bench files):
+the design description ``designs/mindoro_eq_1_1.json`` (RTL, the simulation
+models in ``rtl/macros``, then the two bench files) after ``make
+source-1_1``. The files of ``designs/mindoro_eq.json`` give the bench of
+release 1.0 on its RTL.
 
 .. code-block:: sh
 
@@ -246,7 +291,12 @@ two minutes on four threads. With Verilator 5.046 on a shared machine the
 eleven runs took 19.7 s one after another (``reset_lengths`` 6.8 s and
 ``converge`` 4.8 s of it), against the limit of 40 s. A later bench check of
 the sign-off command (``--only bench``) with ``fifo_resets`` added gave 13.9 s
-for all twelve runs, of which ``fifo_resets`` took 2.0 s. Add
+for all twelve runs, of which ``fifo_resets`` took 2.0 s. For release 1.1 the
+``history`` run grew from 0.65 s to 1.58 s, and the twelve runs took 13.35 s
+in the function check of the release 1.1 configuration (see Mutants and
+coverage), against 14.29 s and 13.38 s for the release 1.0 bench in two
+bench checks of the release 1.0 configuration, before and after the patch
+was written. The machine was shared, so the totals vary by about a second. Add
 ``+trace_port`` to print every word on the configuration port, and
 ``+verbose`` to print each hypothesis that a block rejects.
 
@@ -346,6 +396,42 @@ lines and branches, all by the slice's own bench.
 The ``fifo_resets`` run was added after these figures were taken. The
 mutant and coverage checks of the release 1.0 sign-off runs include it.
 
+For release 1.1, ``make source-1_1`` followed by ``signoff run
+signoff/mindoro_eq_1_1.toml --only design,bench,mutants,coverage -j 4``
+passed its four checks on the patched copy: 27 of 30 mutants over all
+modules (two more proved equivalent), 20 of 20 in control logic (one more
+proved equivalent), 99.6% of lines (847 of 850) and 99.7% of branches (335
+of 336). The survivors are the three of release 1.0 given below, and the
+uncovered branch is the one given below. That draw put no mutant into the
+loss count or ``ID``, so twelve mutants of the new logic were made by hand
+and run with ``history`` and ``registers``. ``history`` caught every one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant of ``eq_config``
+     - first failing check in ``history``
+   * - the clear wins over a loss in its cycle
+     - clearing sweep, the trial whose write lands with the loss
+   * - the clear yields to a loss in its cycle, which then adds one
+     - clearing sweep, the same trial (2 read, 1 expected)
+   * - the clear sets the count to 1, or adds the loss to the old count, or
+       never acts
+     - after ``clear_status``
+   * - no hold at 255
+     - after 258 losses (2 read)
+   * - a step of 2
+     - after the first loss
+   * - no reset of the count
+     - after ``dsp_rst_n``
+   * - revision 0 in ``ID``
+     - ``ID`` (``registers`` fails on it too)
+   * - a loss not counted while adaptation is frozen, or while the history
+       is frozen
+     - after the five bursts
+   * - a load in lock counted as a loss
+     - after the load and the X first lock
+
 Each survivor was answered with a check in the run that fits it:
 
 .. list-table::
@@ -384,6 +470,29 @@ The one branch that no run reaches is the wake's own test of
 cycles of a wake. A second ``CONTROL`` write lands only after a whole
 request and acknowledge handshake, which takes longer than the wake.
 
+Release 1.1 bench on the release 1.0 RTL
+----------------------------------------
+
+The release 1.1 bench must fail on the release 1.0 RTL. A design description
+with the files of ``rtl/`` and the bench of ``build/release_1_1/src/tb``, run
+through the sign-off command's bench check (``--only design,bench``), failed
+in two runs and passed the other ten:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first failure
+   * - ``history``
+     - ``after the loss of lock: LOCK_LOSSES 00000000, model 1``
+   * - ``registers``
+     - ``ID: register 0000 reads 4d510005, expected 4d510105``
+
+With the patch and the release 1.1 files in place, ``signoff run
+signoff/mindoro_eq.toml --only design,bench`` passed both checks, so the
+release 1.0 configuration still builds and passes from the unchanged
+``rtl/`` and ``tb/``.
+
 Checks not made
 ---------------
 
@@ -415,3 +524,14 @@ Checks not made
   write side takes after the internal reset is not searched.
 - At the ports, "every register known after reset" (R3) is seen only through
   the outputs, ``TAP`` and history read data.
+- The clearing sweep takes the history as its reference for the cycle in
+  which the ``COMMAND`` write acts. A design in which both the release of
+  the history and the clear of the count won over a loss in their cycle
+  passes, because the bisection then stops one shift later. This was seen
+  on a copy of the RTL with both faults. Either fault alone fails.
+- The bisection assumes that the outcome changes once along the shifts, and
+  only the two neighbouring shifts where it changes are run.
+- ``LOCK_LOSSES`` is compared only at quiet points, 16 times in the run, not
+  at each loss.
+- The loss count is checked in ``history`` alone. The other runs read it only
+  as a read-only register at reset in ``registers``.

@@ -27,6 +27,13 @@ START_TAP = 64
 CORDIC_ANGLES = (512, 302, 160, 81, 41, 20, 10, 5, 3, 1)
 CORDIC_START = 1234
 
+# ID register: block identity, revision (0 at release 1.0) and taps per arm
+ID_BASE = 0x4D51_0000
+REVISION = 1
+
+# largest LOCK_LOSSES count
+LOCK_LOSSES_MAX = 0xFF
+
 # arm order: xx, xy, yx, yy; output polarization and input of each arm
 ARM_OUTPUT = (0, 0, 1, 1)
 ARM_INPUT = (0, 1, 0, 1)
@@ -39,6 +46,11 @@ RESET_CONFIG = {
     'freeze': False,
     'x_first': True,
 }
+
+
+def identity(taps=TAPS, revision=REVISION):
+    """Value of the ID register."""
+    return ID_BASE | (revision << 8) | taps
 
 
 # integer helpers
@@ -540,7 +552,7 @@ class Block:
     """What the model knows about one window; lock fields are filled at its update slot."""
 
     __slots__ = ('index', 'cycle', 'symbols', 'soft', 'taps', 'phase', 'carrier', 'metric',
-                 'event', 'locked', 'x_locked', 'history_frozen', 'updated', 'snapshot', 'y')
+                 'event', 'locked', 'x_locked', 'history_frozen', 'lock_losses', 'updated', 'snapshot', 'y')
 
     def __init__(self, index, cycle):
         self.index = index
@@ -549,7 +561,7 @@ class Block:
         self.updated = False
         self.snapshot = None
         self.metric = None
-        self.locked = self.x_locked = self.history_frozen = None
+        self.locked = self.x_locked = self.history_frozen = self.lock_losses = None
 
 
 class Equalizer:
@@ -589,6 +601,7 @@ class Equalizer:
         self.y_adapting = not x_first
         self.x_load_pending = False
         self.history_frozen = False
+        self.lock_losses = 0
         self.update_count = 0
         self.history_pointer = 0
         self.history_wrapped = False
@@ -624,6 +637,11 @@ class Equalizer:
 
     def release_history(self):
         self.history_frozen = False
+
+    def clear_status(self):
+        """Command clear_status: LOCK_LOSSES to zero. A loss decided in the next cycle, the one
+        in which the clear acts, is counted after it."""
+        self.lock_losses = 0
 
     # one dsp_clk cycle
 
@@ -705,12 +723,14 @@ class Equalizer:
             self.x_load_pending = True
         if event == 'lost':
             self.history_frozen = True
+            self.lock_losses = min(self.lock_losses + 1, LOCK_LOSSES_MAX)
         block.event = event
         block.updated = updated
         block.snapshot = snapshot
         block.locked = self.lock.locked
         block.x_locked = self.lock.x_locked
         block.history_frozen = self.history_frozen
+        block.lock_losses = self.lock_losses
 
     def run(self, words):
         """Every word in its own cycle, then enough empty cycles to finish every update slot."""

@@ -334,6 +334,55 @@ def test_freeze_and_load():
     check('loaded taps in use after the loop latency', blocks[m.LATENCY - 1].taps, initial)
 
 
+def burst_words(bursts, burst=20, period=88):
+    """Channel words in bursts among zero words: at RADIUS 0 each burst loses lock and the
+    zero words after it lock again."""
+    generated = channel.Channel(seed=44, blocks=burst, amplitude=16).generate()['words']
+    words = []
+    for _ in range(bursts):
+        words += [0] * (period - burst) + list(generated)
+    return words + [0] * (period - burst)
+
+
+def test_lock_losses():
+    check('ID carries the revision and the taps', [m.identity(5), m.identity(7, revision=0)],
+          [0x4D51_0105, 0x4D51_0007])
+    equalizer = m.Equalizer(radius=0, x_first=False, freeze=True)
+    blocks = equalizer.run(burst_words(3))
+    events = [b.event for b in blocks if b.event]
+    check('each burst loses lock once', (events, equalizer.lock_losses),
+          (['lock', 'lost', 'lock', 'lost', 'lock', 'lost', 'lock'], 3))
+    check('the count is kept in the block that lost lock',
+          [b.lock_losses for b in blocks if b.event == 'lost'], [1, 2, 3])
+    equalizer.load()
+    check('a load in lock is no loss', (equalizer.lock.locked, equalizer.lock_losses), (False, 3))
+    equalizer.x_first = True
+    equalizer.load()
+    first = len(equalizer.blocks)
+    events = [b.event for b in equalizer.run([0] * 200)[first:] if b.event]
+    check('the X first lock is no loss', (events, equalizer.lock_losses), (['x_lock', 'lock'], 3))
+    equalizer.clear_status()
+    check('clear_status clears the count', equalizer.lock_losses, 0)
+
+    # the loss is decided in the step of its update slot
+    words = burst_words(1)
+    lost = [b for b in m.Equalizer(radius=0, x_first=False, freeze=True).run(words) if b.event == 'lost'][0]
+    decision = lost.cycle + m.Equalizer.UPDATE_EDGE
+    for clear_cycle, counted in ((decision - 1, 1), (decision, 1), (decision + 1, 0)):
+        equalizer = m.Equalizer(radius=0, x_first=False, freeze=True)
+        for cycle, word in enumerate(words):
+            if cycle == clear_cycle:
+                equalizer.clear_status()
+            equalizer.step(word)
+        check(f'clear_status {clear_cycle - decision:+d} cycles from the loss leaves {counted}',
+              equalizer.lock_losses, counted)
+
+    equalizer = m.Equalizer(radius=0, x_first=False, freeze=True)
+    equalizer.lock_losses = 250
+    equalizer.run(burst_words(8))
+    check('the count saturates at 255', equalizer.lock_losses, 255)
+
+
 # checks seen to fail on wrong input
 
 def test_checks_catch_errors():
@@ -361,7 +410,7 @@ TESTS = [
     test_unwrap_hand, test_fir_hand, test_cma_hand, test_fourth_hand, test_derotate_hand,
     test_tap_update_hand, test_x_first_load_hand, test_packing, test_window_builder,
     test_lock_detector, test_vectorized_slices, test_block_level, test_snapshots,
-    test_freeze_and_load,
+    test_freeze_and_load, test_lock_losses,
     test_checks_catch_errors,
 ]
 
