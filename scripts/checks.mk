@@ -1,6 +1,6 @@
 # Project checks of the specification targets
 
-CHECKS = $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 CHECK_PYTHON = cd $(CURDIR) && $(PYTHON) scripts
 
 # Netlists and parasitics of each level
@@ -8,9 +8,11 @@ CHECK_NETLIST ?= final
 SLICE_NETLIST = $(BUILD)/eq_slice/$(CHECK_NETLIST).v
 # The top's last netlist is its ECO's.
 TOP_STAGE = $(if $(filter final,$(CHECK_NETLIST)),eco,$(CHECK_NETLIST))
-TOP_NETLIST = $(BUILD)/mindoro_eq/$(TOP_STAGE).v
+TOP_RESULTS ?= $(BUILD)/mindoro_eq
+TOP_DESIGN ?= mindoro_eq
+TOP_NETLIST = $(TOP_RESULTS)/$(TOP_STAGE).v
 SLICE_SPEF ?= $(BUILD)/eq_slice/route.spef
-TOP_SPEF ?= $(BUILD)/mindoro_eq/eco.spef
+TOP_SPEF ?= $(TOP_RESULTS)/eco.spef
 MACRO_MODELS = rtl/macros/fakeregfile_64x64.v rtl/macros/fakeram_256x128.v
 
 # Stop when the tools' make include lacks a command
@@ -53,7 +55,7 @@ check-scan-mindoro_eq:
 check-xcheck:
 	$(call require,SIM)
 	@mkdir -p $(CHECKS)
-	$(CHECK_PYTHON)/xcheck.py --simulator '$(SIM)' --work $(CHECKS)/xcheck 2>&1 | tee $(CHECKS)/xcheck.log
+	$(CHECK_PYTHON)/xcheck.py --design $(TOP_DESIGN) --simulator '$(SIM)' --work $(CHECKS)/xcheck 2>&1 | tee $(CHECKS)/xcheck.log
 
 # Gated-idle power against full load
 # With CHECK_NETLIST=synth the parasitics are left out and the figures are estimates.
@@ -91,7 +93,7 @@ LAYOUT_ID ?=
 .PHONY: trunk-plan
 trunk-plan: check-clock-targets
 	$(CHECK_PYTHON)/trunk_plan.py --arrivals $(CHECKS)/clock_targets --layout '$(LAYOUT_ID)' \
-	    --layout-file $(BUILD)/mindoro_eq/$(TOP_STAGE).def \
+	    --layout-file $(TOP_RESULTS)/$(TOP_STAGE).def \
 	    --inputs "the top's $(notdir $(TOP_NETLIST)) and $(notdir $(TOP_SPEF)), the slice's $(notdir $(SLICE_NETLIST)) and $(notdir $(SLICE_SPEF))" \
 	    --out doc/trunk_plan.rst 2>&1 | tee $(CHECKS)/trunk_plan.log
 

@@ -81,6 +81,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="simulator command, with {top} and {files}")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--design", default="mindoro_eq", help="design description of the RTL under designs/")
     parser.add_argument("--damage", action="store_true",
                         help="run on a copy of the RTL in which one control register has no reset")
     args = parser.parse_args()
@@ -101,7 +102,7 @@ def main():
 
     # Gather the sources
     try:
-        files, _ = design_files("mindoro_eq")
+        files, _ = design_files(args.design)
     except (OSError, KeyError, ValueError) as error:
         stop(tally, "design description read", str(error))
     files = files + MODELS

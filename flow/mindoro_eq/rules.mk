@@ -98,3 +98,6 @@ readback-mindoro_eq: handoff-mindoro_eq
 	$(CHECK_PYTHON)/readback.py --level mindoro_eq --views $(BUILD)/mindoro_eq --slice-views $(SLICE_VIEWS_DIR) \
 	    --pnr '$(PNR_CHECK)' --platform $(PLATFORM_DIR) --work $(BUILD)/readback/mindoro_eq \
 	    2>&1 | tee $(BUILD)/readback/mindoro_eq.log
+
+# Release 1.1
+include flow/mindoro_eq/eco_1_1.mk
