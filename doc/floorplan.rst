@@ -120,3 +120,33 @@ first global placement the flops are cut into eight vertical bands of equal
 count, one chain each, and each band is linked row by row in alternating
 direction from ``scan_in[k]`` to ``scan_out[k]``. The chain links run from
 ``QN`` to ``SI``, so each chain inverts at every flop.
+
+Spare cells
+~~~~~~~~~~~
+
+The slice of release 1.0 holds no spare cells, so a change to its logic after
+masks needs new base layers. At the next rebuild of the layout the slice gets
+the same groups of spare cells as the top (Top floorplan, Spare cells): two
+each of ``NAND2x1``, ``NOR2x1``, ``INVx1`` and ``BUFx2``, one each of
+``AO22x1``, ``OA22x2``, ``SDFHx1``, ``TIELOx1`` and ``TIEHIx1``, all
+``_ASAP7_75t_R``, 13 cells and 1.31 um\ :sup:`2` a group. They are not in the
+current layout.
+
+The slice is one region. Its 28,883 synthesized cells give 29 groups at one
+group for every 1,000 cells, rounded up to 30 for an even grid of 5 across by
+6 up over the 72.036 x 98.550 um core, at a pitch of 14.4 by 16.4 um. No point
+of the core is then more than 15.4 um (Manhattan distance) from a group. The
+grid is even because the slice's placement is. In release 1.0 each 18 by 20 um
+window of the core holds between 1,186 and 1,893 of its 32,553 cells, and the
+registers of the CMA error and gradient and of the butterfly FIR, which hold
+82% of the cells, cover the core between them. The groups take 390 cells and
+39.4 um\ :sup:`2`, 0.9% of the slice's 4,594.7 um\ :sup:`2` of cells.
+
+The groups are placed, tied and kept as at the top. They go in after the
+floorplan as FIXED cells named ``spare_slice_N_KIND``. Every input, the flop's
+clock pin included, joins the group's ``TIELOx1``, the outputs stay open, and
+``set_dont_touch`` keeps the cells and their tie nets once they are wired. The
+flop stays on no clock net, so that the clock tree builder never takes it as a
+sink, and the scan stitching skips the ``spare_*`` names. Since the top places
+one slice master eight times, a fix that uses the slice's spares changes all
+eight slices alike.

@@ -355,3 +355,126 @@ prints one line per item:
   M9, and no top signal wire below M7 over a slice.
 
 It ends with ``N passed, N failed`` and exits 1 on any failure.
+
+Spare cells
+-----------
+
+The layout of release 1.0 holds no spare cells at either level, so a change
+to its logic after masks needs new base layers. At the next rebuild of the
+layout each region of the top gets groups of spare cells, which a later fix can
+wire up by changing metal and vias alone. They are not in the current layout.
+
+Every group holds the same 13 cells, all RVT like most of the logic, and
+takes 1.31 um\ :sup:`2`, about 4.9 um of row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+   * - inverter, buffer
+     - ``INVx1_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
+     - 2 each
+   * - AO22, OA22
+     - ``AO22x1_ASAP7_75t_R``, ``OA22x2_ASAP7_75t_R``
+     - 1 each
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+   * - tie cells
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+
+The NAND2, NOR2 and inverter pairs make any small function, such as a missing
+term or an inverted condition. The AO22 and OA22 take a two-way select or a
+gated term in one cell, the buffers a slow wire or a hold miss, and the flop a
+pipeline stage or a held bit. The sizes are x1 and x2, because the repair
+steps do not use the weaker xp cells either.
+
+A region gets one group for every 1,000 of its synthesized cells, rounded up
+(the counts by unit are in the Mindoro-EQ specification, Planned size). The
+groups of a region stand on an even grid over the rows where its registers lie
+in the layout of release 1.0, commit dbedb75 (the 5th to 95th percentile of
+their positions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - units
+     - where
+     - synthesized cells
+     - groups
+   * - FIFO and ingress
+     - ADC capture, sample FIFO, window builder
+     - west region between the FIFO column and the array (x 20 to 70 um,
+       y 65 to 255 um), and the north band's west end (x 70 to 160 um)
+     - 4,938
+     - 5: four along the FIFO column, one in the band
+   * - tap update
+     - tap update
+     - north band, x 140 to 360 um
+     - 13,969
+     - 14, in two rows of seven
+   * - configuration
+     - configuration
+     - north band along the north edge, x 210 to 380 um
+     - 4,675
+     - 5, in one row
+   * - carrier phase
+     - carrier phase, lock detector
+     - north band east of x 320 um, and the east region below and west of
+       the history macros
+     - 9,292
+     - 10: four in the band, six in the east region
+   * - history
+     - tap history, symbol output
+     - east region, in the 15 um strip west of the history macros and by the
+       symbol output registers below them
+     - 2,152
+     - 3
+   * - clock control
+     - clock control, reset synchronizers
+     - the cluster in the middle channel
+     - 176
+     - none
+
+That gives 37 groups, 481 cells and 48.6 um\ :sup:`2`, 0.6% of the top's
+8,472.5 um\ :sup:`2` of cells in release 1.0. On that layout half of the
+7,797 registers outside the clock-control cluster lie within 14 um of a group
+(Manhattan distance), 90% within 32 um and all within 79 um. A fix takes the
+nearest free group, whichever region it belongs to. The clock-control cluster
+gets none, because its cells are fixed with the trunk, and a change there
+means a new trunk. The channels and the south band get none either, since
+their soft blockages keep them for the trunk and the repair buffers. The
+slices have groups of their own (Mindoro-EQ floorplan, Spare cells), which the
+top cannot reach under the slices' M1 to M6 blockages.
+
+The groups go in after the floorplan and before global placement, as FIXED
+cells named ``spare_REGION_N_KIND``, so that placement works round them and
+neither detailed placement nor the ECO stage's legalization moves them (the
+ECO frees only cells that it locked itself). Fillers fill round them. Each
+group is tied and kept as follows:
+
+* Every input of the group, the flop's ``D``, ``SI``, ``SE`` and ``CLK``
+  included, joins the output of its ``TIELOx1``. The ``TIEHIx1`` output stays
+  open for a fix that needs a constant 1, and so do all other outputs.
+* ``set_dont_touch`` goes on the spare cells and their tie nets once they are
+  wired, or the repair steps size them or remove them as cells that drive
+  nothing.
+* The flop's clock pin stays on the tie net, on no clock net, so the clock
+  tree builder never takes it for a sink. The builder may leave a clock net of
+  ten registers or fewer without a tree, which sign-off fails, so spare flops
+  never get a clock net of their own. A fix that uses a spare flop joins its
+  ``CLK`` to the nearest leaf net of its clock.
+* The scan stitching takes every ``SDFH`` cell, so it must skip the
+  ``spare_*`` names. The spare flops stay out of the chains.
+
+Since their inputs are constant and their outputs drive nothing, the groups
+add no timed path. The equivalence check and sign-off have not yet read a
+layout with spares, so the first rebuild with them must show that gates with
+open outputs and flops outside the chains pass both.
