@@ -179,9 +179,10 @@ CI_TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/le
 
 # Sign-off
 # Every level from its sources to GDS and views, the sign-off command on each, then the
-# project's own target checks and the read-back of the hand-off views. Release 1.0 comes
-# first, then the release 1.1 ECO on its routed top, with its own sign-off, checks and
-# read-back. The top's rules give handoff-mindoro_eq and handoff-mindoro_eq_1_1.
+# project's own target checks and the read-back of the hand-off views, the top's shift
+# views among them. Release 1.0 comes first, then the release 1.1 ECO on its routed
+# top, with its own sign-off, checks and read-back. The top's rules give
+# handoff-mindoro_eq and handoff-mindoro_eq_1_1.
 # SIGNOFF_OPTIONS may add, for example, --release, --record or -j 8.
 SIGNOFF_OPTIONS ?=
 .PHONY: signoff
@@ -189,11 +190,12 @@ signoff: handoff-eq_slice handoff-mindoro_eq
 	signoff run signoff/eq_slice.toml $(SIGNOFF_OPTIONS)
 	signoff run signoff/mindoro_eq.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) checks
-	$(MAKE) readback-eq_slice readback-mindoro_eq
+	$(MAKE) readback-eq_slice readback-mindoro_eq readback-shift-mindoro_eq
 	$(MAKE) handoff-mindoro_eq_1_1
 	signoff run signoff/mindoro_eq_1_1.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) checks-1_1
 	$(MAKE) readback-mindoro_eq_1_1
+	$(MAKE) readback-shift-mindoro_eq SHIFT_VIEWS_FOLDER=mindoro_eq_1_1
 
 .PHONY: clean-%
 clean-%:

@@ -65,6 +65,9 @@ from the tools' make include (see ``tools/README.rst``).
    * - ``readback-damaged``
      - ``readback.py`` on a slow Liberty view cut in half
      - as above
+   * - ``readback-shift-mindoro_eq``, ``readback-shift-damaged``
+     - ``readback.py --mode shift``, the second on the functional slow view
+     - the top's shift views and capture constraints
 
 The netlists are ``build/LEVEL/final.v`` and the parasitics
 ``build/LEVEL/route.spef``. Give ``CHECK_NETLIST=synth`` to read the
@@ -203,11 +206,53 @@ Flat timing
 -----------
 
 ``flat_timing.py`` times the top with its eight slices flat, as the sign-off
-command does not. For each mode (``func`` and ``shift``) and corner (SS and
-FF) it links both netlists, reads the top's parasitics and the slice's once
-for each copy under that copy's instance name, reads the top's constraints
-with the clocks propagated, and reports setup and hold WNS and TNS and the
-worst paths. Setup and hold slack must not be negative anywhere.
+command does not. For each mode (``func``, ``shift`` and ``capture``) and
+corner (SS and FF) it links both netlists, reads the top's parasitics and the
+slice's once for each copy under that copy's instance name, reads the top's
+constraints of that mode with the clocks propagated, and reports setup and
+hold WNS and TNS and the worst paths. Setup and hold slack must not be
+negative anywhere. ``--mode`` times one mode alone.
+
+Capture reads ``constraints/mindoro_eq_capture.sdc``, the other modes
+``constraints/mindoro_eq.sdc``. The kit's scan flop checks its ``SI`` pin in
+every mode, so the worst hold path of a mode may be a chain link. The script
+therefore also prints the worst hold path into a functional data pin
+(``PATH data``), which is the one that capture depends on.
+
+Scan capture
+~~~~~~~~~~~~
+
+The sign-off configuration of each level has a ``capture`` mode
+(``scan_mode`` 1 and ``scan_en`` 0 at the top, ``scan_en`` 0 at the slice).
+The specification's limits give ``scan_clk`` its period and uncertainty for
+``shift`` only, so each configuration gives the same 10 ns and 10 ps and
+30 ps to ``scan_clk`` in ``capture``, and the sign-off command judges the
+capture constraints and slack like those of any other mode. The flat timing
+check times capture too, at SS and FF. On the release 1.0 layouts (``make check-flat-timing``) it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS
+     - hold WNS
+     - worst hold path
+     - worst hold path into a functional data pin
+   * - SS
+     - +4,929.6 ps
+     - +14.9 ps
+     - ``u_slice_0/u_cma.digits_3[123]`` to ``u_slice_0/u_cma.digits_3[121]/SI``
+     - +32.0 ps, ``u_slice_0/window_q[82]`` to
+       ``u_slice_0/u_cma.window_1[82]/D``
+   * - FF
+     - +5,449.6 ps
+     - +5.0 ps
+     - ``u_slice_2/u_cma.digits_3[123]`` to ``u_slice_2/u_cma.digits_3[121]/SI``
+     - +12.7 ps, ``cfg_rst_n`` to ``u_cfg_reset_sync.u_sync.stage[0]/D``
+
+Each figure equals the shift mode's of the same run. In the same invocation
+``func`` gave setup +5.7 ps at SS and hold +5.0 ps at FF, and ``shift`` hold
++14.9 ps at SS and +5.0 ps at FF, as in the release record.
 
 Seen to fail
 ------------
@@ -334,6 +379,17 @@ for each view and fails on a view that is missing, empty or cannot be read,
 and on any warning of the timer other than the cells without Liberty (taps and
 fill). ``make readback-damaged`` cuts the slow Liberty view of the slice in
 half and must fail on it. ``make signoff`` ends with both read-backs.
+
+With ``--mode shift`` the script reads the top's shift views instead
+(``make readback-shift-mindoro_eq``): each corner's view in the wrapper, timed
+with ``scan_clk`` alone in shift and in capture, and the capture constraints
+with the top's netlist and slow parasitics. In each mode a view must give a
+path into it and one out of it, which a view without ``scan_clk`` arcs does
+not. ``make readback-shift-damaged`` reads the functional slow view under the
+shift view's library name in place of the slow shift view and must fail on
+``mindoro_eq liberty_shift_slow``. On shift views written from the release
+1.0 database both behaved so: 4 of 4 items passed, and the damaged run failed
+on that item alone.
 
 ``trunk_plan.py`` writes the trunk plan, a document of the hand-off, from the
 arrivals that ``check-clock-targets`` timed. It names the layout by

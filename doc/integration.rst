@@ -41,6 +41,10 @@ signoff`` builds both in that order.
    * - timing (Liberty), one file a corner
      - ``build/eq_slice/eq_slice_{slow,fast,typical}.lib``
      - ``build/mindoro_eq/mindoro_eq_{slow,fast,typical}.lib``
+   * - timing of the test modes (Liberty), one file a corner
+     - none needed (see Views of the test modes)
+     - ``build/mindoro_eq/mindoro_eq_shift_{slow,fast,typical}.lib``
+       (``make views-shift-mindoro_eq``)
    * - netlist
      - ``build/eq_slice/final.v``, also ``views/eq_slice.v``
      - ``build/mindoro_eq/eco.v``, also ``views/mindoro_eq.v`` (the ECO's;
@@ -50,7 +54,8 @@ signoff`` builds both in that order.
      - ``build/mindoro_eq/views/mindoro_eq_{slow,fast,typical}.spef``
    * - constraints, one file a mode
      - ``build/eq_slice/views/eq_slice_{func,shift}.sdc``
-     - ``build/mindoro_eq/views/mindoro_eq_{func,shift}.sdc``
+     - ``build/mindoro_eq/views/mindoro_eq_{func,shift}.sdc``, and
+       ``mindoro_eq_capture.sdc`` from ``make views-shift-mindoro_eq``
    * - mean clock insertion at SS
      - ``build/eq_slice/eq_slice_insertion.txt``
      - ``build/mindoro_eq/mindoro_eq_insertion.txt``, a line a clock
@@ -69,13 +74,91 @@ readback-eq_slice readback-mindoro_eq`` (11 of 11 views at each level): the
 LEF and each corner's Liberty view in the timer with a host netlist (the top's
 netlist for the slice, a wrapper of one instance for the top), each corner's
 SPEF with the level's netlist, the SDC of each mode, and the GDS in the layout
-viewer. Two limits of the top's Liberty views were seen while writing them and
-were not checked further: the timing-model writer leaves out the exceptions
-that end on a pin (the crossing ``set_max_delay`` and ``set_false_path``
-commands), so the view can be tighter than the block on those paths, and the
-views carry no arcs on ``scan_clk``, so shift-mode timing at the chip level
-needs the netlist with its SPEF. The three SPEF files of a level come from the
-kit's single set of RC rules and differ only in rounding.
+viewer. The three SPEF files of a level come from the kit's single set of RC
+rules and differ only in rounding.
+
+The timing-model writer leaves out every exception given with ``-to`` or
+``-through``, and the functional views of the top carry no arc on
+``scan_clk``. Constraints at the block's pins, below, gives what your
+constraints must add for the first. The views of the test modes mend the
+second.
+
+Views of the test modes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional views time the top against ``dsp_clk``, ``adc_clk`` and
+``cfg_clk`` with ``scan_mode`` held low, so ``scan_clk`` reaches no register
+in them. ``make views-shift-mindoro_eq`` writes a second set from the same
+database, one corner a session and without the port drivers, with
+``scan_mode`` held high and ``scan_en`` left free. Every root then passes
+``scan_clk``, and each view carries the shift arcs through the scan inputs
+beside the capture arcs through the functional inputs, all on ``scan_clk``.
+The same target writes the capture constraints,
+``build/mindoro_eq/views/mindoro_eq_capture.sdc``. It reads the parasitics
+that the views stage wrote, so it runs after ``make handoff-mindoro_eq``.
+Another layout of the top takes its results folder and last stage from
+``SHIFT_VIEWS_FOLDER`` and ``SHIFT_VIEWS_STAGE`` (``eco`` by default), for
+example ``make views-shift-mindoro_eq SHIFT_VIEWS_FOLDER=mindoro_eq_1_1``
+once that layout's hand-off is built.
+
+Time the block in each mode with the views and pin values below, and load
+the view of the session's corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - timing view
+     - clock at the block
+     - held at the block's pins
+   * - ``func``
+     - ``mindoro_eq_{slow,fast,typical}.lib``
+     - ``dsp_clk``, ``adc_clk`` and ``cfg_clk`` on their own pins
+     - ``scan_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - ``mindoro_eq_shift_{slow,fast,typical}.lib``
+     - ``scan_clk``
+     - ``scan_mode`` 1, ``scan_en`` 1
+   * - ``capture``
+     - ``mindoro_eq_shift_{slow,fast,typical}.lib``
+     - ``scan_clk``
+     - ``scan_mode`` 1, ``scan_en`` 0
+
+The arcs of a view do not depend on ``scan_en``, so a shift view gives the
+same arcs in shift and in capture, and the chip checks both kinds in either
+mode. The functional clock pins have no arc in the shift views. The slice
+needs no views of its own for the test modes: its only clock pin is ``clk``,
+and its views, written with ``scan_en`` free, time that pin whichever clock
+drives it.
+
+``make readback-shift-mindoro_eq`` reads each corner's shift view into a
+wrapper of one instance and times it with ``scan_clk`` in shift and in
+capture, where each mode must find a path into the view and one out of it.
+It also reads the capture constraints with the top's netlist and parasitics.
+``make readback-shift-damaged`` puts the functional slow view, under the shift
+view's library name, in place of the slow shift view, and must fail on it.
+Both were run on shift views written from the database and parasitics of the
+release 1.0 build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read-back
+   * - ``mindoro_eq_shift_slow.lib``
+     - pass: 681 pins, 1,356 arc sets, setup +9,141.8 ps and hold +165.8 ps
+       into the view, setup +9,545.8 ps out of it
+   * - ``mindoro_eq_shift_fast.lib``
+     - pass: hold +93.5 ps into the view
+   * - ``mindoro_eq_shift_typical.lib``
+     - pass: hold +122.1 ps into the view
+   * - ``mindoro_eq_capture.sdc``
+     - pass: clock ``scan_clk``, setup +4,915.3 ps and hold +17.5 ps at slow
+   * - functional slow view in place of the shift view
+     - fail, as it should: no path into or out of the view in either mode
+
+The slacks are against the wrapper's zero port delays and say only that the
+arcs are there.
 
 The top's stream takes the slice's stream as the drawing of its eight copies.
 The kit's SRAMs have no drawing, so the ten macro cells in
@@ -85,6 +168,10 @@ their own source before the chip's DRC and LVS.
 The constraints of each mode are written from the level's source file
 (``constraints/eq_slice.sdc`` or ``constraints/mindoro_eq.sdc``), which holds
 both modes and takes the mode from the environment variable ``SIGNOFF_MODE``.
+Scan capture has a file of its own at each level
+(``constraints/eq_slice_capture.sdc`` and
+``constraints/mindoro_eq_capture.sdc``), so that the layout's inputs stay as
+they were.
 The source file places each port delay at the mean clock arrival of the
 registers through a procedure that the sign-off command provides. The written files hold the
 resulting delays as numbers and need no such procedure, but they belong to the layout
@@ -168,7 +255,37 @@ first stage of each reset synchronizer may go metastable.
      -
      -
 
-The scan ports take 40% of the period of their chain's clock in both modes.
+.. list-table:: Scan capture mode (``capture``)
+   :header-rows: 1
+
+   * - ports
+     - clock and reference
+     - input delay, max and min (ps)
+     - output delay, max and min (ps)
+   * - every input but ``dsp_clk``, ``adc_clk``, ``cfg_clk`` and ``scan_clk``
+     - ``scan_clk``, mean arrival
+     - 4,000, 0
+     -
+   * - every output
+     - ``scan_clk``, mean arrival
+     -
+     - 4,000, 0
+   * - ``scan_mode``
+     - held at 1
+     -
+     -
+   * - ``scan_en``
+     - held at 0
+     -
+     -
+
+In capture every root passes ``scan_clk`` and every reset stays released, as in
+shift, while each flop takes its functional input and each regional gate
+follows its enable. The crossings between the three domains are then paths of
+one clock, and they keep their setup and hold checks. Capture has no exception.
+
+The scan ports take 40% of the period of their chain's clock in ``func`` and
+40% of ``scan_clk``'s in the test modes.
 The slice's own ports are registered inside the slice. Its constraints give
 the top 75% of the cycle ahead of a slice input and 80% after a slice output.
 
@@ -191,6 +308,99 @@ The top's sign-off run of release 1.0 met these budgets:
      - no pin over its limit in either mode at any corner
 
 Slack on a path through an SRAM is an estimate.
+
+Capture was added to the sign-off configuration of both levels after release
+1.0 and timed on the release 1.0 layouts, by the timing checks of the sign-off
+command alone (``signoff run CONFIG --only timing``) and by the project's flat
+timing check (``make check-flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, SS and FF
+     - hold, SS and FF
+     - run
+   * - ``eq_slice``
+     - +1,840.8 ps, +1,894.7 ps
+     - +14.7 ps, +5.0 ps
+     - slice timing run with capture
+   * - ``mindoro_eq``, slices by their views
+     - +4,943.9 ps, +5,452.8 ps
+     - +17.2 ps, +6.9 ps
+     - top timing run with capture
+   * - ``mindoro_eq`` with its slices flat
+     - +4,929.6 ps, +5,449.6 ps
+     - +14.9 ps, +5.0 ps
+     - ``make check-flat-timing``
+
+Every figure equals shift's in the same run, because the kit's scan flop
+checks both its data and its scan input against the clock whatever
+``scan_en`` holds. The worst hold path of capture is therefore a chain link,
+which carries no data in capture. In the flat run at FF it runs from
+``u_slice_2/u_cma.digits_3[123]`` to the ``SI`` pin of
+``u_slice_2/u_cma.digits_3[121]`` (+5.0 ps), and in the top's run from
+``u_tap_update.pair_sum[0][19][0]`` to the ``SI`` pin of
+``u_tap_update.acc[25][13]`` (+6.9 ps). In the flat run the worst hold path
+into a functional data pin runs from the ``cfg_rst_n`` pin to the first stage
+of its reset synchronizer, ``u_cfg_reset_sync.u_sync.stage[0]`` (+12.7 ps at
+FF). The sign-off command's constraint check fails in capture on the
+uncertainty of ``scan_clk`` at both levels, and at the slice on its period
+too, because the specification's limits give ``scan_clk`` for shift only (see
+Open items).
+
+Constraints at the block's pins
+-------------------------------
+
+When the chip times the block by its timing views, its constraints must hold
+the mode pins at the block and add the exceptions that the views cannot
+carry. The crossings inside the block end on its own synchronizers, and every
+arc of the functional views is on the clock of its own pin (read from the
+release views), so the crossing exceptions need nothing at the pins. The test
+modes have no exception. The reset pins are the only pins with exceptions of
+their own. Each functional view gives them a setup arc against their domain's
+clock and no hold arc, so the hold exception survives, but no arc can hold a
+bound that ignores clock latency.
+``INST`` is the block's instance in the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraint
+     - reason
+   * - ``func``
+     - ``set_case_analysis 0`` on ``INST/scan_mode`` and ``INST/scan_en``
+     - the root muxes pass the functional clocks and every flop takes its
+       functional input
+   * - ``shift``
+     - ``set_case_analysis 1`` on ``INST/scan_mode`` and ``INST/scan_en``
+     - every root passes ``scan_clk`` and every flop takes its scan input
+   * - ``capture``
+     - ``set_case_analysis 1`` on ``INST/scan_mode`` and ``set_case_analysis
+       0`` on ``INST/scan_en``
+     - every root passes ``scan_clk`` and every flop takes its functional
+       input
+   * - ``func``
+     - ``set_max_delay 1000 -ignore_clock_latency -to`` the pins
+       ``INST/dsp_rst_n``, ``INST/adc_rst_n`` and ``INST/cfg_rst_n``
+     - each reset pin is asynchronous to every clock, and the bound keeps the
+       chip's wire to the pin within one cycle, as the block's constraints keep
+       its own wire from the pin to the synchronizer's first stage
+   * - ``func``
+     - ``set_false_path -hold -to`` the same three pins
+     - the synchronizer's first stage may go metastable, so no hold check
+       applies
+
+In the test modes the reset pins are timed against ``scan_clk`` like any other
+input, since ``scan_mode`` holds every reset released. The two reset
+constraints were tried once in the timer on the release 1.0 functional slow
+view in a wrapper of one instance: the bound replaced the setup check of
+``dsp_rst_n``, and no hold check was left on it.
+
+If the chip times the block from its netlist instead, the block's written
+constraints of each mode (``views/mindoro_eq_{func,shift,capture}.sdc``) hold
+every exception that it needs, the crossings' among them.
 
 Clocks
 ------
@@ -465,9 +675,10 @@ Open items
        explains as unobservable at the ports
      - top sign-off run of release 1.0
    * - timing views of the top
-     - no exceptions that end on a pin, and no ``scan_clk`` arcs (see
-       Hand-off views)
-     - read-back of release 1.0
+     - no exceptions that end on a pin, which your constraints add (see
+       Constraints at the block's pins). The functional views have no
+       ``scan_clk`` arcs; use the shift views for the test modes.
+     - read-back of release 1.0; read-back of the shift views
    * - ECO legalization
      - the ECO's bounded moves of neighbouring cells have not been needed
        on any layout so far, so that path of the script has not run

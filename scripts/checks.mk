@@ -68,7 +68,7 @@ check-idle-power:
 	@mkdir -p $(CHECKS)
 	$(CHECK_PYTHON)/idle_power.py --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
 	    $(POWER_PARASITICS) --simulator '$(SIM)' --netlist-options='$(SIM_NETLIST)' \
-	    --random-start='$(SIM_RANDOM_START)' \
+	    --random-start='$(SIM_RANDOM_START)' --design $(TOP_DESIGN) \
 	    --activity-options='$(SIM_ACTIVITY)' --pnr '$(PNR_CHECK)' --platform $(PLATFORM_DIR) \
 	    --work $(CHECKS)/idle_power 2>&1 | tee $(CHECKS)/idle_power.log
 

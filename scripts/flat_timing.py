@@ -10,10 +10,12 @@ from pathlib import Path
 from checks import ROOT, Tally, run, stop
 from netlist import NetlistError, read_netlists
 
-MODES = ["func", "shift"]
+MODES = ["func", "shift", "capture"]
 CORNERS = ["SS", "FF"]
 TOP = "mindoro_eq"
 SLICE = "eq_slice"
+# Constraints of each mode; capture has a file of its own
+CONSTRAINTS = {"func": f"{TOP}.sdc", "shift": f"{TOP}.sdc", "capture": f"{TOP}_capture.sdc"}
 SCRIPT = Path(__file__).resolve().parent / "flat_timing.tcl"
 
 
@@ -29,6 +31,8 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--mode", action="append", choices=MODES,
+                        help="time this mode only (may be repeated); every mode by default")
     parser.add_argument("--damage", action="store_true",
                         help="put three buffers ahead of the worst setup endpoint")
     args = parser.parse_args()
@@ -58,7 +62,7 @@ def main():
 
     # Time each mode at each corner
     rows = []
-    for mode in MODES:
+    for mode in args.mode or MODES:
         for corner in CORNERS:
             output = work / f"{mode}_{corner}.txt"
             if output.exists():
@@ -68,7 +72,7 @@ def main():
                 "PLATFORM_DIR": args.platform, "FLAT_CORNER": corner, "FLAT_MODE": mode,
                 "FLAT_OUTPUT": str(output), "FLAT_REPORTS": str(work / f"{mode}_{corner}"),
                 "FLAT_NETLISTS": f"{Path(args.top_netlist).resolve()} {Path(args.slice_netlist).resolve()}",
-                "FLAT_TOP": TOP, "FLAT_SDC": str(ROOT / "constraints" / f"{TOP}.sdc"),
+                "FLAT_TOP": TOP, "FLAT_SDC": str(ROOT / "constraints" / CONSTRAINTS[mode]),
                 "FLAT_SPEF": str(Path(top_spef).resolve()) if top_spef else "",
                 "FLAT_SLICE_SPEF": str(Path(slice_spef).resolve()) if slice_spef else "",
                 "FLAT_SLICES": " ".join(slices), "FLAT_DAMAGE": "1" if args.damage else ""})
@@ -92,7 +96,8 @@ def main():
             setup_wns, setup_tns, hold_wns, hold_tns = result
             rows.append((mode, corner, setup_wns, setup_tns, hold_wns, hold_tns))
             worst = [line for line in output.read_text().splitlines() if line.startswith("PATH")]
-            for line in worst[:1] + [line for line in worst if line.startswith("PATH min")][:1]:
+            firsts = [next((line for line in worst if line.startswith(f"PATH {kind} ")), None) for kind in ("max", "min", "data")]
+            for line in filter(None, firsts):
                 print("  " + line, flush=True)
             tally.check(f"{mode} {corner} setup", setup_wns >= 0, f"WNS {setup_wns:.1f} ps, TNS {setup_tns:.1f} ps")
             tally.check(f"{mode} {corner} hold", hold_wns >= 0, f"WNS {hold_wns:.1f} ps, TNS {hold_tns:.1f} ps")

@@ -73,5 +73,22 @@ foreach delay {max min} {
     }
 }
 
+# List the worst hold path into a functional data pin
+# The scan flops' SI pins keep their hold checks in every mode, so the worst hold path
+# of capture may be a chain link, which carries no data while scan_en is low.
+set data_pins {}
+foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ni {SI SE}} {
+        lappend data_pins $pin
+    }
+}
+set path [lindex [find_timing_paths -path_delay min -to $data_pins -group_path_count 1] 0]
+if {$path ne ""} {
+    puts $output [format "PATH data %s %s %.3f" \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+        [get_property $path slack]]
+    report_checks -path_delay min -to $data_pins -group_path_count 1 -format full_clock_expanded > $reports.hold_data.txt
+}
+
 close $output
 puts "flat timing in $::env(FLAT_OUTPUT)"

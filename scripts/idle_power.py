@@ -173,6 +173,7 @@ def main():
     parser.add_argument("--pnr", required=True, help="command that runs a Tcl script in the timer")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--work", required=True)
+    parser.add_argument("--design", default=TOP, help="design description of the bench under designs/")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--damage", action="store_true", help="tie the slice gates open in a copy of the top netlist")
     args = parser.parse_args()
@@ -215,7 +216,7 @@ def main():
     # List the bench and the netlists
     # The bench imports the RTL package, which the netlists no longer hold.
     try:
-        rtl, design = design_files(TOP)
+        rtl, design = design_files(args.design)
         bench = design["bench"]
         bench_top = bench["top"]
         packages = [str(path) for path in rtl if path.name.endswith("_pkg.sv")]

@@ -7,30 +7,42 @@ import shlex
 import sys
 from pathlib import Path
 
-from checks import ROOT, Tally, run
+from checks import ROOT, Tally, run, stop
 
 CORNERS = ["slow", "fast", "typical"]
-MODES = {"slow": "func", "fast": "shift", "typical": ""}
 TOP = "mindoro_eq"
 SLICE = "eq_slice"
 SRAMS = ["fakeregfile_64x64", "fakeram_256x128"]
-# Clock ports of the top and their periods (ps), for the timing reports of a view in its host
-CLOCKS = "dsp_clk 1000 adc_clk 1000 cfg_clk 4000 scan_clk 10000"
-# Ports held in those reports, as in functional mode
-CASES = "scan_en 0 scan_mode 0"
 SCRIPT = Path(__file__).resolve().parent / "readback.tcl"
 
+# Each set of views: the mode of the constraints that each corner's netlist session reads,
+# the clock ports of the top with their periods (ps) for the timing reports of a timing view
+# in its host, and the modes of those reports with the ports held in each
+VIEW_SETS = {
+    "func": {"constraints": {"slow": "func", "fast": "shift"},
+             "clocks": "dsp_clk 1000 adc_clk 1000 cfg_clk 4000 scan_clk 10000",
+             "modes": "func {scan_en 0 scan_mode 0}"},
+    "shift": {"constraints": {"slow": "capture"},
+              "clocks": "scan_clk 10000",
+              "modes": "shift {scan_mode 1 scan_en 1} capture {scan_mode 1 scan_en 0}"},
+}
 
-def view_files(level, folder):
-    """Every hand-off view of a level, by its name in the results."""
-    files = {"gds": folder / "final.gds", "lef": folder / f"{level}.lef",
-             "netlist": folder / "views" / f"{level}.v"}
+
+def view_files(level, folder, views):
+    """The hand-off views of a set, by their names in the results, and the files they are read with."""
+    support = {"lef": folder / f"{level}.lef", "netlist": folder / "views" / f"{level}.v"}
+    for corner in CORNERS:
+        support[f"spef_{corner}"] = folder / "views" / f"{level}_{corner}.spef"
+    if views == "shift":
+        files = {f"liberty_shift_{corner}": folder / f"{level}_shift_{corner}.lib" for corner in CORNERS}
+        files["sdc_capture"] = folder / "views" / f"{level}_capture.sdc"
+        return files, support
+    files = {"gds": folder / "final.gds", **support}
     for corner in CORNERS:
         files[f"liberty_{corner}"] = folder / f"{level}_{corner}.lib"
-        files[f"spef_{corner}"] = folder / "views" / f"{level}_{corner}.spef"
     for mode in ("func", "shift"):
         files[f"sdc_{mode}"] = folder / "views" / f"{level}_{mode}.sdc"
-    return files
+    return files, {}
 
 
 def read_gds(path, level, allowed_empty):
@@ -70,29 +82,43 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--mode", choices=list(VIEW_SETS), default="func",
+                        help="func reads the functional hand-off; shift the shift views and the capture constraints")
     parser.add_argument("--damage", action="store_true",
-                        help="read a copy of the slow Liberty view cut off at half its length")
+                        help="read a damaged copy of the slow timing view: cut off at half its length (func), "
+                             "or the functional view under the shift view's library name (shift)")
     args = parser.parse_args()
-    tally = Tally(f"readback {args.level}")
+    view_set = VIEW_SETS[args.mode]
+    tally = Tally(f"readback {args.level}" + (f" {args.mode}" if args.mode != "func" else ""))
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     folder = Path(args.views).resolve()
-    files = view_files(args.level, folder)
+    files, support = view_files(args.level, folder, args.mode)
     platform = Path(args.platform)
+    prefix = "liberty_shift" if args.mode == "shift" else "liberty"
+    libraries = {corner: f"{args.level}_shift_{corner}" if args.mode == "shift" else f"{args.level}_{corner}"
+                 for corner in CORNERS}
 
-    # Cut the slow view short for the self-test
+    # Damage the slow view for the self-test
+    # The functional view has no scan_clk arcs, which is the fault that the shift views mend.
     if args.damage:
-        source = files["liberty_slow"]
-        damaged = work / source.name
-        if source.is_file():
+        source = folder / f"{args.level}_slow.lib" if args.mode == "shift" else files[f"{prefix}_slow"]
+        damaged = work / files[f"{prefix}_slow"].name
+        if not source.is_file():
+            stop(tally, "damage", f"missing {source}")
+        if args.mode == "shift":
+            text = source.read_text()
+            damaged.write_text(text.replace(f"library ({args.level}_slow)", f"library ({libraries['slow']})", 1))
+            tally.note(f"damage: {damaged} is {source} under the library name {libraries['slow']}")
+        else:
             text = source.read_bytes()
             damaged.write_bytes(text[:len(text) // 2])
             tally.note(f"damage: {damaged} holds the first {len(text) // 2:,} of {len(text):,} bytes of {source}")
-        files["liberty_slow"] = damaged
+        files[f"{prefix}_slow"] = damaged
 
     # Find the views and the host
     missing = {}
-    for view, path in files.items():
+    for view, path in {**support, **files}.items():
         if not path.is_file():
             missing[view] = f"missing {path}"
         elif path.stat().st_size == 0:
@@ -104,7 +130,7 @@ def main():
         host = Path(args.host_netlist).resolve() if args.host_netlist else None
         if host is None or not host.is_file() or host.stat().st_size == 0:
             for corner in CORNERS:
-                missing.setdefault(f"liberty_{corner}", f"no host netlist {args.host_netlist}")
+                missing.setdefault(f"{prefix}_{corner}", f"no host netlist {args.host_netlist}")
     else:
         slice_folder = Path(args.slice_views or "").resolve()
         for name in [f"{SLICE}.lef"] + [f"{SLICE}_{corner}.lib" for corner in CORNERS]:
@@ -114,25 +140,30 @@ def main():
                         missing.setdefault(view, f"missing slice view {slice_folder / name}")
 
     # Read the stream
-    if "gds" not in missing:
+    if "gds" in files and "gds" not in missing:
         tally.note(f"reading {files['gds']}")
         ok, detail = read_gds(files["gds"], args.level, SRAMS if args.level == TOP else [])
         tally.check(f"{args.level} gds", ok, detail)
 
     # Time each corner in a session of its own
-    # A view session reads the LEF and one Liberty view into the host; a netlist session
-    # links the level's own netlist with that corner's parasitics and one mode's constraints.
+    # A view session reads the LEF and one Liberty view into the host and times it in each
+    # mode of the set; a netlist session links the level's own netlist with that corner's
+    # parasitics and one mode's constraints. Files that another set judges are read, and
+    # must be there, but give no line here.
+    paths = {**support, **files}
     results = {}
-    base = {"PLATFORM_DIR": str(platform), "READBACK_LEVEL": args.level, "READBACK_CLOCKS": CLOCKS,
-            "READBACK_CASES": CASES}
+    base = {"PLATFORM_DIR": str(platform), "READBACK_LEVEL": args.level, "READBACK_CLOCKS": view_set["clocks"],
+            "READBACK_MODES": view_set["modes"]}
     for corner in CORNERS:
         sessions = []
-        view_keys = ["lef", f"liberty_{corner}"] if corner == "slow" else [f"liberty_{corner}"]
-        if not any(key in missing for key in view_keys):
-            environment = {"READBACK_TASK": "view", "READBACK_LEF": str(files["lef"]),
-                           "READBACK_LIB": str(files[f"liberty_{corner}"]),
+        liberty = f"{prefix}_{corner}"
+        view_keys = [key for key in ("lef", liberty) if key in files and (key != "lef" or corner == "slow")]
+        if not any(key in missing for key in ["lef", liberty]):
+            environment = {"READBACK_TASK": "view", "READBACK_LEF": str(paths["lef"]),
+                           "READBACK_LIB": str(paths[liberty]), "READBACK_VIEW": liberty,
+                           "READBACK_LIBRARY": libraries[corner],
                            "READBACK_WRAPPER": str(work / "wrapper.v"),
-                           "READBACK_REPORT": str(work / f"liberty_{corner}.timing.txt")}
+                           "READBACK_REPORT": str(work / f"{liberty}.timing.txt")}
             if args.level == SLICE:
                 environment.update(READBACK_MACRO_LEFS=" ".join(sram_lefs), READBACK_MACRO_LIBS=" ".join(sram_libs),
                                    READBACK_HOST_NETLIST=str(host), READBACK_HOST=TOP)
@@ -140,14 +171,15 @@ def main():
                 environment.update(READBACK_MACRO_LEFS="", READBACK_MACRO_LIBS="", READBACK_HOST_NETLIST="",
                                    READBACK_HOST="")
             sessions.append(("view", view_keys, environment))
-        mode = MODES[corner]
+        mode = view_set["constraints"].get(corner, "")
         if f"sdc_{mode}" in missing:
             mode = ""
-        netlist_keys = [f"spef_{corner}"] + (["netlist"] if corner == "slow" else []) + ([f"sdc_{mode}"] if mode else [])
-        if "netlist" not in missing and not any(key in missing for key in netlist_keys):
-            environment = {"READBACK_TASK": "netlist", "READBACK_NETLIST": str(files["netlist"]),
-                           "READBACK_SPEF": str(files[f"spef_{corner}"]), "READBACK_MODE": mode,
-                           "READBACK_SDC": str(files[f"sdc_{mode}"]) if mode else "",
+        read = [f"spef_{corner}", "netlist"] + ([f"sdc_{mode}"] if mode else [])
+        netlist_keys = [key for key in read if key in files and (key != "netlist" or corner == "slow")]
+        if netlist_keys and not any(key in missing for key in read):
+            environment = {"READBACK_TASK": "netlist", "READBACK_NETLIST": str(paths["netlist"]),
+                           "READBACK_SPEF": str(paths[f"spef_{corner}"]), "READBACK_MODE": mode,
+                           "READBACK_SDC": str(paths[f"sdc_{mode}"]) if mode else "",
                            "READBACK_REPORT": str(work / f"sdc_{mode}.timing.txt")}
             if args.level == SLICE:
                 environment.update(READBACK_MACRO_LEFS="", READBACK_MACRO_LIBS="")
@@ -176,6 +208,9 @@ def main():
                 else:
                     reason = "time-out" if code is None else f"exit {code}"
                     results[key] = (False, f"no result from the {task} session ({reason}, log {work / f'{task}_{corner}.log'})")
+            for key in set(found) - set(keys) - {"unparsed"}:
+                if not found[key][0]:
+                    tally.check(f"{args.level} {key} as read for {task} {corner}", False, found[key][1])
             if "unparsed" in found:
                 tally.check(f"{args.level} {task} {corner} output", False, found["unparsed"])
 
@@ -188,10 +223,12 @@ def main():
         if view in missing:
             tally.check(f"{args.level} {view}", False, missing[view])
         else:
-            ok, detail = results.get(view, (False, "not read, since a view that its session needs is missing"))
+            ok, detail = results.get(view, (False, "not read, since a file that its session needs is missing"))
             tally.check(f"{args.level} {view}", ok, f"{detail} ({files[view].name})")
+    for name, path in support.items():
+        if name in missing:
+            tally.check(f"{args.level} {name}, read with the views", False, missing[name])
     return tally.close()
-
 
 if __name__ == "__main__":
     sys.exit(main())

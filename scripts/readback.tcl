@@ -61,7 +61,7 @@ foreach file $::env(READBACK_MACRO_LIBS) {
 # Every clock port named in READBACK_CLOCKS gets its clock, and the other ports are
 # timed against the first one, so that paths into and out of a model are reported.
 # The clocks are asynchronous to each other because the ports' own clocks are not known
-# here, and the ports in READBACK_CASES are held as in functional mode.
+# here. Each mode of READBACK_MODES then holds its own ports.
 proc make_clocks {} {
     set first ""
     foreach {name period} $::env(READBACK_CLOCKS) {
@@ -86,14 +86,19 @@ proc make_clocks {} {
         set_clock_groups -asynchronous {*}[concat {*}[lmap clock [all_clocks] {list -group $clock}]]
     }
     set_input_delay 0 -clock $first $inputs
-    foreach {name value} $::env(READBACK_CASES) {
+    set_output_delay 0 -clock $first [all_outputs]
+    return [llength [all_clocks]]
+}
+
+# Hold the ports of a mode
+# A later value on a port replaces the earlier mode's.
+proc hold_ports {cases} {
+    foreach {name value} $cases {
         set port [get_ports -quiet $name]
         if {$port ne ""} {
             set_case_analysis $value $port
         }
     }
-    set_output_delay 0 -clock $first [all_outputs]
-    return [llength [all_clocks]]
 }
 
 # Find the worst slack of the paths that a report finds, or "none"
@@ -138,18 +143,20 @@ if {$::env(READBACK_TASK) eq "view"} {
         [format "macro %s of class %s, %.3f x %.3f um, %d signal pins" $level [$master getType] $width $height [llength $lef_pins]]
 
     # Read the timing view
+    set view $::env(READBACK_VIEW)
+    set library $::env(READBACK_LIBRARY)
     set lib $::env(READBACK_LIB)
-    if {![clean liberty_$corner {read_liberty $lib}]} {
+    if {![clean $view {read_liberty $lib}]} {
         close $output
         exit 1
     }
-    set cell [get_lib_cells -quiet ${level}_$corner/$level]
+    set cell [get_lib_cells -quiet $library/$level]
     if {$cell eq ""} {
-        result liberty_$corner 0 "no cell ${level}_$corner/$level in $lib"
+        result $view 0 "no cell $library/$level in $lib"
         close $output
         exit 1
     }
-    set lib_pins [lmap pin [get_lib_pins ${level}_$corner/$level/*] {get_name $pin}]
+    set lib_pins [lmap pin [get_lib_pins $library/$level/*] {get_name $pin}]
     set arcs [llength [$cell timing_arc_sets]]
     set only_lef {}
     foreach pin $lef_pins {
@@ -174,7 +181,7 @@ if {$::env(READBACK_TASK) eq "view"} {
         set host_netlist $::env(READBACK_WRAPPER)
         set host readback_wrapper
         set buses [dict create]
-        foreach pin [get_lib_pins ${level}_$corner/$level/*] {
+        foreach pin [get_lib_pins $library/$level/*] {
             set name [get_name $pin]
             set direction [get_property $pin direction]
             if {[regexp {^(.+)\[(\d+)\]$} $name -> base index]} {
@@ -198,30 +205,42 @@ if {$::env(READBACK_TASK) eq "view"} {
         puts $file "endmodule"
         close $file
     }
-    if {![clean liberty_$corner {read_verilog $host_netlist; link_design $host}]} {
+    if {![clean $view {read_verilog $host_netlist; link_design $host}]} {
         close $output
         exit 1
     }
     set instances [get_cells -hierarchical -quiet -filter "ref_name == $level" *]
 
-    # Time paths into and out of the view
+    # Time paths into and out of the view in each mode
+    # Every mode must find a path into the view and one out of it, or the view lacks
+    # the arcs of that mode's clock.
     set clocks [make_clocks]
     set pins [get_pins -of_objects $instances]
     set into [get_pins -quiet $pins -filter "direction == input"]
     set out_of [get_pins -quiet $pins -filter "direction == output"]
     set report $::env(READBACK_REPORT)
-    report_checks -path_delay max -to $into -group_path_count 1 -format full_clock_expanded > $report
-    report_checks -path_delay max -through $out_of -group_path_count 1 -format full_clock_expanded >> $report
-    report_checks -path_delay min -to $into -group_path_count 1 >> $report
-    set setup_in [worst_path -path_delay max -to $into]
-    set setup_out [worst_path -path_delay max -through $out_of]
-    set hold_in [worst_path -path_delay min -to $into]
-    set ok [expr {$arcs > 0 && ![llength $only_lef] && ![llength $only_lib] && [llength $instances] > 0
-                  && $clocks > 0 && $setup_in ne "none" && $setup_out ne "none" && $hold_in ne "none"}]
-    set detail [format "%d pins, %d arc sets, %d pins only in the LEF, %d only in the view; %d instances in %s;" \
+    close [open $report w]
+    set ok [expr {$arcs > 0 && ![llength $only_lef] && ![llength $only_lib] && [llength $instances] > 0 && $clocks > 0}]
+    set detail [format "%d pins, %d arc sets, %d pins only in the LEF, %d only in the view; %d instances in %s; worst slack" \
         [llength $lib_pins] $arcs [llength $only_lef] [llength $only_lib] [llength $instances] $host]
-    append detail " worst slack into the view: setup $setup_in ps, hold $hold_in ps; out of it: setup $setup_out ps"
-    result liberty_$corner $ok $detail
+    foreach {mode cases} $::env(READBACK_MODES) {
+        hold_ports $cases
+        set file [open $report a]
+        puts $file "Mode $mode, held: $cases\n"
+        close $file
+        report_checks -path_delay max -to $into -group_path_count 1 -format full_clock_expanded >> $report
+        report_checks -path_delay max -through $out_of -group_path_count 1 -format full_clock_expanded >> $report
+        report_checks -path_delay min -to $into -group_path_count 1 >> $report
+        set setup_in [worst_path -path_delay max -to $into]
+        set setup_out [worst_path -path_delay max -through $out_of]
+        set hold_in [worst_path -path_delay min -to $into]
+        if {"none" in [list $setup_in $setup_out $hold_in]} {
+            set ok 0
+        }
+        set figures [lmap slack [list $setup_in $hold_in $setup_out] {expr {$slack eq "none" ? "no path" : "$slack ps"}}]
+        append detail [format " in %s: into the view setup %s, hold %s, out of it setup %s;" $mode {*}$figures]
+    }
+    result $view $ok [string trimright $detail ";"]
 
 } else {
 

@@ -14,6 +14,11 @@ sdc = ["constraints/eq_slice.sdc"]
 name = "shift"
 sdc = ["constraints/eq_slice.sdc"]
 
+# scan capture: scan_en low, clk carrying scan_clk
+[[mode]]
+name = "capture"
+sdc = ["constraints/eq_slice_capture.sdc"]
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
@@ -31,3 +36,12 @@ output_pct = [0, 80]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
+
+# scan_clk in capture, with the figures that the specification's limits give it
+# in shift: the limits list scan_clk under the shift mode only, and the same
+# 10 ns scan_clk clocks the capture cycle
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]

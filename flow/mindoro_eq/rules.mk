@@ -101,3 +101,6 @@ readback-mindoro_eq: handoff-mindoro_eq
 
 # Release 1.1
 include flow/mindoro_eq/eco_1_1.mk
+
+# Shift-mode views of the top
+include flow/common/views.mk
