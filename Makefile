@@ -158,14 +158,17 @@ readback-damaged: handoff-eq_slice
 -include flow/mindoro_eq/rules.mk
 
 # Continuous integration
-# The model's self-test, the function checks of both levels with coverage, the slice through placement
-# with its checks, equivalence and early sign-off, and the top's constraints on its netlist.
+# The model's self-test, the function checks of both levels and of release 1.1 with coverage,
+# the slice through placement with its checks, equivalence and early sign-off, and the top's
+# constraints on its netlist.
 .PHONY: ci
 ci:
 	$(PYTHON) model/test_model.py
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/$$level.function || exit 1; \
 	done
+	$(MAKE) source-1_1
+	signoff run signoff/mindoro_eq_1_1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/mindoro_eq_1_1.function
 	$(MAKE) check-eq_slice targets-eq_slice equiv-eq_slice
 	signoff run signoff/eq_slice.toml --early $(BUILD)/eq_slice/place.def --out $(BUILD)/ci/eq_slice.early
 	$(MAKE) check-xcheck

@@ -60,7 +60,9 @@ proc reference_net {reference} {
 
 # Apply the edit list
 # Synthesis gives plain flops; each becomes the scan flop of its size and
-# threshold, as the floorplan does for the rest.
+# threshold, as the floorplan does for the rest. Brackets in a name are escaped
+# as the database holds the base's names, or the netlist and parasitics that
+# are written from it read them as bus bits.
 set eco_cells {}
 set eco_flops {}
 proc eco_cell {name master kind} {
@@ -72,7 +74,7 @@ proc eco_cell {name master kind} {
     if {$cell eq "NULL"} {
         error "eco: no cell type $master"
     }
-    set inst [odb::dbInst_create [ord::get_db_block] $cell $name]
+    set inst [odb::dbInst_create [ord::get_db_block] $cell [string map {[ \\[ ] \\]} $name]]
     lappend eco_cells $inst
     if {$kind eq "flop"} {
         lappend eco_flops $inst
