@@ -9,10 +9,16 @@ macros. It runs at 1.0 GHz on ``dsp_clk``. Ports and registers are in the
 Mindoro-EQ interface description, and the arithmetic, clocks and resets in the
 Mindoro-EQ specification.
 
-Both levels are signed off for release 1.0, commit dbedb75 (SIGNOFF PASS at
-both levels). The figures below come from its release build, ``make
-signoff`` from a clean clone into an empty build folder (runs/release_1_0.rst).
-Its routed top is the same file as the layout of commit b10849f.
+Release 1.1 adds the ``LOCK_LOSSES`` register and the revision in ``ID`` to
+the top by a functional ECO on the routed top of release 1.0; the slice is
+unchanged. Its layout code is commit bb53888, and ``make signoff`` from a
+clean clone into a build folder that started empty gave SIGNOFF PASS for the
+slice, the top of release 1.0 and the top of release 1.1 (runs/release_1_1.rst).
+Release 1.0 is commit dbedb75 (runs/release_1_0.rst); its routed top is the
+same file as the layout of commit b10849f, and the release 1.1 build made it
+again byte for byte. Figures below are those of release 1.1 unless a table
+says release 1.0; the ECO left the top's budgets, clocks and supply as they
+were.
 Each table names the run that made its figures. A figure marked *estimate*
 passes through an SRAM view of the kit, which exists for the typical corner
 only.
@@ -21,10 +27,14 @@ Hand-off views
 --------------
 
 ``make handoff-eq_slice`` and ``make handoff-mindoro_eq`` build the views
-from a clean checkout into the build folder. Nothing under ``build/`` is
-committed. Build the slice first, because the top reads the slice's abstract,
-timing views and stream, and its stages stop on a missing input. ``make
-signoff`` builds both in that order.
+from a clean checkout into the build folder, and ``make
+handoff-mindoro_eq_1_1`` builds release 1.1's top from release 1.0's. Nothing
+under ``build/`` is committed. Build the slice first, because the top reads
+the slice's abstract, timing views and stream, and its stages stop on a
+missing input. ``make signoff`` builds them in that order. The table gives
+release 1.0's paths; release 1.1's top views have the same names under
+``build/mindoro_eq_1_1/``, its netlist is ``eco.v`` there, and its shift views
+come from ``make views-shift-mindoro_eq SHIFT_VIEWS_FOLDER=mindoro_eq_1_1``.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +79,9 @@ drivers of the constraints, because a driver on a clock port would count into
 every arc of the view. The views keep the scan arcs beside the functional ones,
 because ``scan_en`` is left free while they are written.
 
-Every view of the release build was read back once by ``make
-readback-eq_slice readback-mindoro_eq`` (11 of 11 views at each level): the
+Every view of the release builds was read back once by ``make
+readback-eq_slice readback-mindoro_eq`` and, for release 1.1, ``make
+readback-mindoro_eq_1_1`` (11 of 11 views at each level): the
 LEF and each corner's Liberty view in the timer with a host netlist (the top's
 netlist for the slice, a wrapper of one instance for the top), each corner's
 SPEF with the level's netlist, the SDC of each mode, and the GDS in the layout
@@ -289,7 +300,7 @@ The scan ports take 40% of the period of their chain's clock in ``func`` and
 The slice's own ports are registered inside the slice. Its constraints give
 the top 75% of the cycle ahead of a slice input and 80% after a slice output.
 
-The top's sign-off run of release 1.0 met these budgets:
+The top's sign-off runs of release 1.0 and 1.1 met these budgets:
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +308,7 @@ The top's sign-off run of release 1.0 met these budgets:
    * - item
      - result
    * - setup, ``func``
-     - +20.1 ps at SS
+     - +23.7 ps at SS (release 1.0: +20.1 ps)
    * - hold, ``func``
      - +6.9 ps at FF
    * - hold, ``shift``
@@ -607,16 +618,18 @@ the testbench.
      - run
    * - block at full load (workload)
      - 248.1 mW, *estimate*
-     - top sign-off run of release 1.0, with each slice at its own run's
-       17.99 mW
+     - top sign-off run of release 1.1 (248.14 mW; release 1.0 248.12 mW),
+       with each slice at its own run's 17.99 mW
    * - one slice at full load
      - 17.99 mW
-     - slice sign-off run of release 1.0, on the slice bench's workload
+     - slice sign-off run of the release 1.1 build, on the slice bench's
+       workload
    * - standard cells at full load
-     - 179.847 mW, *estimate*
-     - ``make checks``, gated idle, on the release layouts
+     - 179.867 mW, *estimate*
+     - ``make checks-1_1``, gated idle, on the release 1.1 layout (release
+       1.0: 179.847 mW and 13.188 mW)
    * - standard cells at gated idle
-     - 13.188 mW, *estimate*
+     - 13.203 mW, *estimate*
      - as above
    * - gated idle against full load
      - 7.3% (limit 18%), *estimate*
@@ -640,8 +653,9 @@ the macros' typical-only views.
      - slice sign-off run of release 1.0
    * - ``mindoro_eq``
      - 2.0%
-     - 1.68% (10.6 mV) on VDD and 1.66% (10.4 mV) on VSS, at FIFO macros 1 and 5, *estimate*
-     - top sign-off run of release 1.0
+     - 1.68% (10.6 mV) on VDD and 1.66% (10.4 mV) on VSS, at FIFO macros 1
+       and 5, *estimate*
+     - top sign-off runs of release 1.0 and 1.1
 
 The top's drop analysis takes each SRAM at its Liberty power at the workload
 plus the specification's assumed figure, 3 mW for a ``fakeregfile_64x64`` and
@@ -658,13 +672,15 @@ Open items
      - status
      - run
    * - DRC of the top
-     - the rule deck reads a sample of the die's windows in each run. Over
-       the release run and further draws it read 770 of the 1,334
-       windows and found no marker
-       that stock blocks do not also show. A marker outside them would not
-       have been seen.
-     - top sign-off run of release 1.0 and ``--seed`` runs,
-       runs/release_1_0.rst
+     - the rule deck reads a sample of the die's windows in each run. On
+       release 1.0 it read 770 of the 1,334 windows over eleven draws, and
+       on release 1.1 539 over five, among them 107 of the 113 windows that
+       hold the ECO's cells and wires. Every window with a new cell was read;
+       six crossed only by rerouted wires were not. No draw found a marker
+       that stock blocks do not also show. A marker outside the windows read
+       would not have been seen.
+     - top sign-off runs and ``--seed`` runs, runs/release_1_0.rst and
+       runs/release_1_1.rst
    * - DRC of the slice
      - the rule deck read all 88 windows of the die over nine draws and
        found no marker that stock blocks do not also show.
@@ -680,8 +696,9 @@ Open items
        ``scan_clk`` arcs; use the shift views for the test modes.
      - read-back of release 1.0; read-back of the shift views
    * - ECO legalization
-     - the ECO's bounded moves of neighbouring cells have not been needed
-       on any layout so far, so that path of the script has not run
+     - the timing ECO's bounded moves of neighbouring cells have not been
+       needed on any layout so far, so that path of its script has not run.
+       The release 1.1 ECO moves no base cell at all.
      - every ECO run
    * - SRAM views
      - typical only, so power, drop and the slack of paths through a macro

@@ -172,3 +172,36 @@ page give the cause and the outcome of each run that decided something.
      - 0
      - 0 (770 of 1,334 windows over eleven draws)
      - 8,472.5 (top cells)
+   * - `release 1.1 ECO trials 1 to 4 <release_1_1.rst>`_
+     - ``mindoro_eq-1_1``
+     - ad6bf16 and working tree
+     - development build, ECO routed with held wires; trial 4 whole
+       sign-off run: parasitics, power and drop failed on unescaped names
+     - -31.6, -9.3, +5.8 (flow, trials 2 to 4); +23.7 (sign-off, trial 4)
+     - -52.1, -9.3, 0 (flow)
+     - +7.2 (flow), +6.9 (sign-off, FF)
+     - 0 (23 router violations in trial 1)
+     - 0 (default draw and seeds 5, 11)
+     - 8,483.2 (top cells)
+   * - `release 1.1, slice and release 1.0 top <release_1_1.rst>`_
+     - ``eq_slice``, ``mindoro_eq``
+     - bb53888
+     - ``make signoff`` in a build folder that started empty, with the
+       capture mode; SIGNOFF PASS at both
+     - +11.4, +20.1
+     - 0
+     - +5.0, +6.9 (FF, every mode)
+     - 0
+     - 0, 0
+     - 4,594.7, 8,472.5
+   * - `release 1.1, top <release_1_1.rst>`_
+     - ``mindoro_eq-1_1``
+     - bb53888
+     - the same invocation, ECO from the patched RTL to GDS, SIGNOFF PASS;
+       ``--release`` SIGNOFF PASS
+     - +23.7
+     - 0
+     - +6.9 (FF, every mode)
+     - 0
+     - 0 (539 of 1,334 windows over five draws, 107 of the 113 ECO windows)
+     - 8,483.2 (top cells)
