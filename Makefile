@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include scripts/checks.mk
-include eco/rules.mk
+include scripts/releases.mk
 
 BUILD ?= build
 PYTHON ?= python3
@@ -158,7 +158,7 @@ readback-damaged: handoff-eq_slice
 -include flow/mindoro_eq/rules.mk
 
 # Continuous integration
-# The model's self-test, the function checks of both levels and of release 1.1 with coverage,
+# The model's self-test, the function checks of both levels with coverage,
 # the slice through placement with its checks, equivalence and early sign-off, and the top's
 # constraints on its netlist.
 .PHONY: ci
@@ -167,8 +167,6 @@ ci:
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/$$level.function || exit 1; \
 	done
-	$(MAKE) source-1_1
-	signoff run signoff/mindoro_eq_1_1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/mindoro_eq_1_1.function
 	$(MAKE) check-eq_slice targets-eq_slice equiv-eq_slice
 	signoff run signoff/eq_slice.toml --early $(BUILD)/eq_slice/place.def --out $(BUILD)/ci/eq_slice.early
 	$(MAKE) check-xcheck
@@ -183,9 +181,7 @@ CI_TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/le
 # Sign-off
 # Every level from its sources to GDS and views, the sign-off command on each, then the
 # project's own target checks and the read-back of the hand-off views, the top's shift
-# views among them. Release 1.0 comes first, then the release 1.1 ECO on its routed
-# top, with its own sign-off, checks and read-back. The top's rules give
-# handoff-mindoro_eq and handoff-mindoro_eq_1_1.
+# views among them. The top's rules give handoff-mindoro_eq.
 # SIGNOFF_OPTIONS may add, for example, --release, --record or -j 8.
 SIGNOFF_OPTIONS ?=
 .PHONY: signoff
@@ -194,11 +190,6 @@ signoff: handoff-eq_slice handoff-mindoro_eq
 	signoff run signoff/mindoro_eq.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) checks
 	$(MAKE) readback-eq_slice readback-mindoro_eq readback-shift-mindoro_eq
-	$(MAKE) handoff-mindoro_eq_1_1
-	signoff run signoff/mindoro_eq_1_1.toml $(SIGNOFF_OPTIONS)
-	$(MAKE) checks-1_1
-	$(MAKE) readback-mindoro_eq_1_1
-	$(MAKE) readback-shift-mindoro_eq SHIFT_VIEWS_FOLDER=mindoro_eq_1_1
 
 .PHONY: clean-%
 clean-%:

@@ -27,14 +27,15 @@ Hand-off views
 --------------
 
 ``make handoff-eq_slice`` and ``make handoff-mindoro_eq`` build the views
-from a clean checkout into the build folder, and ``make
-handoff-mindoro_eq_1_1`` builds release 1.1's top from release 1.0's. Nothing
-under ``build/`` is committed. Build the slice first, because the top reads
-the slice's abstract, timing views and stream, and its stages stop on a
-missing input. ``make signoff`` builds them in that order. The table gives
-release 1.0's paths; release 1.1's top views have the same names under
-``build/mindoro_eq_1_1/``, its netlist is ``eco.v`` there, and its shift views
-come from ``make views-shift-mindoro_eq SHIFT_VIEWS_FOLDER=mindoro_eq_1_1``.
+from a clean checkout into the build folder. Nothing under ``build/`` is
+committed. Build the slice first, because the top reads the slice's abstract,
+timing views and stream, and its stages stop on a missing input. ``make
+signoff`` builds them in that order. The sources now hold the release 1.1
+function, so these targets build the next layout release. The released
+layouts come from ``make releases``, which runs the commits of releases 1.0
+and 1.1 into ``build/releases/build/``: release 1.0's views have the names of
+the table there, and release 1.1's top views the same names under
+``mindoro_eq_1_1/``, with its netlist in ``eco.v``.
 
 .. list-table::
    :header-rows: 1

@@ -3,9 +3,9 @@ Mindoro-EQ interface
 
 This page gives what you see at the ports and registers of Mindoro-EQ,
 fully enough to verify the block from it. The arithmetic and the timing
-behind it are in the Mindoro-EQ specification. It describes release 1.1,
-which differs from release 1.0 only in the revision in ``ID`` and the
-``LOCK_LOSSES`` register.
+behind it are in the Mindoro-EQ specification. It describes the function
+of release 1.1, which differs from release 1.0 only in the revision in
+``ID`` and the ``LOCK_LOSSES`` register. Later layout releases keep it.
 
 Top ports
 ---------

@@ -16,10 +16,18 @@ partitions, ``eq_slice``, each produce one symbol per polarization per cycle.
 Ports, registers and the configuration packets are given in the interface
 description (Mindoro-EQ interface).
 
-This specification describes release 1.1. It adds a count of the losses of
-lock (``LOCK_LOSSES``, address ``0x000A``) and a revision in ``ID[15:8]``,
-which reads 1 where release 1.0 reads 0. Release 1.1 is built as an ECO on the
-routed top of release 1.0, and the slice is the same in both.
+This specification describes the function of release 1.1, which the RTL
+builds. Release 1.1 added a count of the losses of lock (``LOCK_LOSSES``,
+address ``0x000A``) and a revision in ``ID[15:8]``, which reads 1 where
+release 1.0 reads 0. Release 1.1 was built as an ECO on the routed top of
+release 1.0, and the slice is the same in both.
+
+The revision in ``ID[15:8]`` counts the releases of the function that
+software sees: registers, fields, commands and their behaviour. A layout
+release that leaves all of those as they are, such as release 1.2, keeps the
+revision. You tell the layout releases apart in the hand-off by the release
+named in the integration notes and by the sign-off record of each release,
+never from the device.
 
 Sizing parameter
 ----------------

@@ -7,14 +7,14 @@ description. It is written from those documents, not from the RTL. Every run
 starts with the resets at their minimum lengths, prints one line per phase,
 and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
-This page describes the bench of release 1.1. The RTL and bench of release
-1.0 under ``rtl/`` and ``tb/`` stay as they were released, and release 1.1
-is their copy with the ECO patch ``eco/release_1_1.patch`` applied. ``make
-source-1_1`` writes that copy into ``build/release_1_1/src`` and fails when
-the patch does not apply exactly, and ``designs/mindoro_eq_1_1.json`` names
-the files of the copy. The bench part of the patch adds the checks of the
-loss count and the ``ID`` revision (see below) to the ``history`` run and
-keeps ``0x000A`` out of the unmapped addresses of ``registers``.
+This page describes the bench of release 1.1, which ``rtl/`` and ``tb/``
+hold. Release 1.1 added the checks of the loss count and the ``ID`` revision
+(see below) to the ``history`` run and kept ``0x000A`` out of the unmapped
+addresses of ``registers``. The three bench files and the case data under
+``tests/cases`` are locked: the sign-off command's lock check compares them
+with the locked copies, so they are not edited, and a weakness found in them
+is listed under Checks not made. The RTL and bench of release 1.0 stand at
+its commit dbedb75.
 
 The top-level bench is made of two files, and a third holds a small bench of
 the slice alone:
@@ -275,10 +275,8 @@ Running the bench
 -----------------
 
 Verilator builds and runs it from the repository root, with the files of
-the design description ``designs/mindoro_eq_1_1.json`` (RTL, the simulation
-models in ``rtl/macros``, then the two bench files) after ``make
-source-1_1``. The files of ``designs/mindoro_eq.json`` give the bench of
-release 1.0 on its RTL.
+the design description ``designs/mindoro_eq.json`` (RTL, the simulation
+models in ``rtl/macros``, then the two bench files).
 
 .. code-block:: sh
 
@@ -396,9 +394,10 @@ lines and branches, all by the slice's own bench.
 The ``fifo_resets`` run was added after these figures were taken. The
 mutant and coverage checks of the release 1.0 sign-off runs include it.
 
-For release 1.1, ``make source-1_1`` followed by ``signoff run
-signoff/mindoro_eq_1_1.toml --only design,bench,mutants,coverage -j 4``
-passed its four checks on the patched copy: 27 of 30 mutants over all
+For release 1.1, ``signoff run signoff/mindoro_eq_1_1.toml --only
+design,bench,mutants,coverage -j 4`` at commit bb53888, where release 1.1 was
+an ECO patch applied to a copy of the release 1.0 sources, passed its four
+checks: 27 of 30 mutants over all
 modules (two more proved equivalent), 20 of 20 in control logic (one more
 proved equivalent), 99.6% of lines (847 of 850) and 99.7% of branches (335
 of 336). The survivors are the three of release 1.0 given below, and the
@@ -473,8 +472,9 @@ request and acknowledge handshake, which takes longer than the wake.
 Release 1.1 bench on the release 1.0 RTL
 ----------------------------------------
 
-The release 1.1 bench must fail on the release 1.0 RTL. A design description
-with the files of ``rtl/`` and the bench of ``build/release_1_1/src/tb``, run
+The release 1.1 bench must fail on the release 1.0 RTL. At commit bb53888 a
+design description with the release 1.0 files of ``rtl/`` and the release 1.1
+bench, run
 through the sign-off command's bench check (``--only design,bench``), failed
 in two runs and passed the other ten:
 
@@ -488,10 +488,8 @@ in two runs and passed the other ten:
    * - ``registers``
      - ``ID: register 0000 reads 4d510005, expected 4d510105``
 
-With the patch and the release 1.1 files in place, ``signoff run
-signoff/mindoro_eq.toml --only design,bench`` passed both checks, so the
-release 1.0 configuration still builds and passes from the unchanged
-``rtl/`` and ``tb/``.
+At the same commit, ``signoff run signoff/mindoro_eq.toml --only
+design,bench`` passed both checks on the release 1.0 RTL and bench.
 
 Checks not made
 ---------------

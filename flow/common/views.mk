@@ -10,9 +10,9 @@ shift_views_command = for corner in slow fast typical; do \
 	$(4) LEVEL=$(1) RESULTS=$(2) STAGE=$(3) CORNER=slow MODE=capture $(PNR) flow/common/shift_views.tcl
 
 # Layout of the top's shift views
-# The release 1.0 layout by default. Another layout of the top names its results folder
-# under the build folder and its last stage, for example SHIFT_VIEWS_FOLDER=mindoro_eq_1_1,
-# and its database and hand-off views must be built before.
+# The top's own layout by default. Another layout of the top names its results folder
+# under the build folder and its last stage, and its database and hand-off views must be
+# built before.
 SHIFT_VIEWS_FOLDER ?= mindoro_eq
 SHIFT_VIEWS_STAGE ?= eco
 SHIFT_VIEWS_RESULTS = $(BUILD)/$(SHIFT_VIEWS_FOLDER)

@@ -99,8 +99,5 @@ readback-mindoro_eq: handoff-mindoro_eq
 	    --pnr '$(PNR_CHECK)' --platform $(PLATFORM_DIR) --work $(BUILD)/readback/mindoro_eq \
 	    2>&1 | tee $(BUILD)/readback/mindoro_eq.log
 
-# Release 1.1
-include flow/mindoro_eq/eco_1_1.mk
-
 # Shift-mode views of the top
 include flow/common/views.mk

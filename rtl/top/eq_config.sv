@@ -32,6 +32,7 @@ module eq_config
   input  logic                locked,
   input  logic                x_locked,
   input  logic                history_frozen,
+  input  logic                lock_lost,
   input  logic                fifo_overflow,
   input  logic                fifo_underflow,
   input  logic                asleep,
@@ -59,11 +60,13 @@ module eq_config
   localparam logic [15:0] ADDRESS_SNAPSHOT_INTERVAL = 16'h0006;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0008;
   localparam logic [15:0] ADDRESS_HISTORY_POINTER = 16'h0009;
+  localparam logic [15:0] ADDRESS_LOCK_LOSSES = 16'h000A;
   localparam logic [9:0]  PAGE_INIT_TAP = 10'h001;
   localparam logic [9:0]  PAGE_TAP = 10'h002;
   localparam logic [5:0]  PAGE_HISTORY = 6'b000100;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D51_0000 + 32'(TAPS);
+  localparam logic [7:0]  REVISION = 8'd1;
+  localparam logic [31:0] ID_VALUE = 32'h4D51_0000 + {16'd0, REVISION, 8'(TAPS)};
 
   // Reset values
 
@@ -497,6 +500,7 @@ module eq_config
   logic        request_is_tap;
   logic        request_is_history;
   logic [31:0] read_value;
+  logic [7:0]  lock_losses;
 
   assign request_offset = request_address[5:0];
   assign request_is_init_tap = (request_address[15:6] == PAGE_INIT_TAP) & (32'(request_offset) < COMPONENTS);
@@ -514,6 +518,7 @@ module eq_config
       ADDRESS_SNAPSHOT_INTERVAL: read_value = 32'(snapshot_interval);
       ADDRESS_STATUS: read_value = {26'd0, asleep, fifo_underflow, fifo_overflow, history_frozen, x_locked, locked};
       ADDRESS_HISTORY_POINTER: read_value = {23'd0, history_wrapped, history_pointer};
+      ADDRESS_LOCK_LOSSES: read_value = 32'(lock_losses);
       default: begin
         if (request_is_init_tap) begin
           read_value = 32'(tap_byte(init_taps, request_offset));
@@ -621,6 +626,18 @@ module eq_config
       clear_status <= write_landed & (request_address == ADDRESS_COMMAND) & request_data[1];
       release_history <= write_landed & (request_address == ADDRESS_COMMAND) & request_data[2];
       snapshot_interval_write <= write_landed & (request_address == ADDRESS_SNAPSHOT_INTERVAL);
+    end
+  end
+
+  // Count losses of lock
+  // A loss in the cycle of a status clear is counted after the clear.
+  always_ff @(posedge dsp_clk) begin
+    if (dsp_rst) begin
+      lock_losses <= '0;
+    end else if (clear_status) begin
+      lock_losses <= {7'd0, lock_lost};
+    end else if (lock_lost & (lock_losses != 8'hFF)) begin
+      lock_losses <= lock_losses + 8'd1;
     end
   end
 

@@ -191,6 +191,7 @@ module mindoro_eq
     .locked                 (locked),
     .x_locked               (x_locked),
     .history_frozen         (history_frozen),
+    .lock_lost              (lock_lost),
     .fifo_overflow          (fifo_overflow),
     .fifo_underflow         (fifo_underflow),
     .asleep                 (asleep),
