@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/releases.mk
+include scripts/breakdown.mk
 
 BUILD ?= build
 PYTHON ?= python3

@@ -120,9 +120,22 @@ verification, Mutants and coverage). Hold at FF stays at +6.9 ps, above the
 ECO stage's 5 ps aim. The worst setup path of release 1.0 (``u_slice_2`` to
 ``u_carrier_phase.pair_sum[1][0][1][11]``) reads +24.2 ps in release 1.1,
 because the clock at its endpoint arrives 4.1 ps later. Its leaf
-(``clknet_leaf_52_trunk_top_out``) was not rerouted, and the cause was not
-traced further. The worst setup path of release 1.1 is now one of the
-changed paths, below.
+(``clknet_leaf_52_trunk_top_out``) was not rerouted. The cause lies two levels
+up, in coupling. The level-2 trunk net ``clknet_2_2_0_trunk_top_out`` feeds
+both ``clkbuf_3_3__f_trunk_top_out``, the parent of leaf 52, and
+``clkbuf_3_4__f_trunk_top_out``, the parent of the four leaves that took the
+new flops. Its wire is the same in both releases (2,176.3 ohm in both SPEFs).
+The ECO rerouted the scan-enable net ``net7894`` (driven by ``rebuffer7894``,
+BUFx12), because the new flops' ``SE`` pins joined it, and the new route runs
+beside the trunk net. In sign-off's SS extraction the coupling between the two
+nets rose from 0.16 to 4.54 fF, and the trunk net's total from 25.1 to
+27.2 fF, as the timing report reads at ``clkbuf_2_2_0_trunk_top_out/Y``. Its
+slew rose from 38.4 to 40.7 ps, ``clkbuf_3_3__f_trunk_top_out`` took 65.6 ps
+in place of 61.7 ps, and every leaf below it arrives about 4 ps later (leaf 52
+at 1,434.3 against 1,430.2 ps in the setup report). This was read from the
+SPEFs and SS setup reports of the release 1.0 and release 1.1 sign-off runs
+in the build of the release 1.1 record. The worst setup path of release 1.1
+is now one of the changed paths, below.
 
 The ECO
 -------

@@ -10,13 +10,16 @@ RELEASES = $(abspath $(BUILD))/releases
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 # Unpack a commit and run its own make in the shared release build folder
-# $(1) release, $(2) commit, $(3) targets. The make of the commit sees none of this make's
+# $(1) release, $(2) commit, $(3) targets. Each checkout's build/ is a link to the shared
+# folder, as in a developer's checkout, because the design description of release 1.1
+# names its patched sources under build/. The make of the commit sees none of this make's
 # variables, as from a fresh checkout. It runs no bench and no sign-off, so the lock,
 # which holds the bench of today, is not read.
 define release_build
-	rm -rf $(RELEASES)/source_$(1) && mkdir -p $(RELEASES)/source_$(1)
+	rm -rf $(RELEASES)/source_$(1) && mkdir -p $(RELEASES)/source_$(1) $(RELEASES)/build
 	git archive $(2) | tar -x -C $(RELEASES)/source_$(1)
-	cd $(RELEASES)/source_$(1) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make BUILD=$(RELEASES)/build $(3)
+	ln -sfn $(RELEASES)/build $(RELEASES)/source_$(1)/build
+	cd $(RELEASES)/source_$(1) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD make $(3)
 endef
 
 .PHONY: release-1_0 release-1_1 releases
@@ -34,3 +37,16 @@ releases: release-1_1
 	$(KLAYOUT_PYTHON) scripts/gds_layers.py $(RELEASES)/build/eq_slice/final.gds --reference runs/releases/eq_slice.layers
 	$(KLAYOUT_PYTHON) scripts/gds_layers.py $(RELEASES)/build/mindoro_eq/final.gds --reference runs/releases/mindoro_eq_1_0.layers
 	$(KLAYOUT_PYTHON) scripts/gds_layers.py $(RELEASES)/build/mindoro_eq_1_1/final.gds --reference runs/releases/mindoro_eq_1_1.layers
+
+# Drop-in check of this layout's abstracts
+# Outline, pins, their layers and shapes, the order along each edge and the supply pins
+# must be those of release 1.1 at both levels.
+.PHONY: check-pins check-pins-damaged
+check-pins: handoff-eq_slice handoff-mindoro_eq
+	$(PYTHON) scripts/lef_pins.py $(BUILD)/eq_slice/eq_slice.lef --reference runs/releases/eq_slice.pins
+	$(PYTHON) scripts/lef_pins.py $(BUILD)/mindoro_eq/mindoro_eq.lef --reference runs/releases/mindoro_eq_1_1.pins
+
+# The same check on the top's abstract with one output pin moved by a track must fail
+check-pins-damaged: handoff-mindoro_eq
+	if $(PYTHON) scripts/lef_pins.py $(BUILD)/mindoro_eq/mindoro_eq.lef --reference runs/releases/mindoro_eq_1_1.pins \
+	    --damage-move 'scan_out[3]'; then echo "check-pins passed a moved pin"; exit 1; fi

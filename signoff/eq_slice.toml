@@ -45,3 +45,14 @@ name = "scan_clk"
 modes = ["capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Aims of release 1.2, recorded and compared in its record, not bars of sign-off:
+# workload power at most 17.6 mW (release 1.1: 17.99 mW) and cell area with the
+# spare cells at most 4,594.7 um2 (release 1.1 without spares: 4,594.7 um2)
+[[goal]]
+figure = "aim_power_mw"
+value = "power_mw"
+
+[[goal]]
+figure = "aim_cell_area_um2"
+value = "cell_area_um2"

@@ -5,3 +5,14 @@ design = "designs/mindoro_eq.json"
 synth = "build/mindoro_eq/synth.v"
 def = "build/mindoro_eq/eco.def"
 gds = "build/mindoro_eq/final.gds"
+
+# Aims of release 1.2, recorded and compared in its record, not bars of sign-off:
+# block workload power at most 243 mW (release 1.1: 248.1 mW) and the top's cell
+# area with the spare cells at most 7,900 um2 (release 1.1: 8,483.2 um2)
+[[goal]]
+figure = "aim_power_mw"
+value = "power_mw"
+
+[[goal]]
+figure = "aim_cell_area_um2"
+value = "cell_area_um2"
