@@ -110,8 +110,8 @@ views_command = for corner in slow fast typical; do \
 	done
 
 .PHONY: views-eq_slice
-views-eq_slice: route-eq_slice
-	$(call run_stage,eq_slice,views,$(BUILD)/eq_slice/route.digest $(COMMON) flow/common/views.tcl constraints/eq_slice.sdc,$(call views_command,eq_slice))
+views-eq_slice: eco-eq_slice
+	$(call run_stage,eq_slice,views,$(BUILD)/eq_slice/eco.digest $(COMMON) flow/common/views.tcl constraints/eq_slice.sdc,$(call views_command,eq_slice,STAGE=eco))
 
 # Layout stream
 # The routed DEF takes the cells' own drawings; LEF and GDS lists of a level's macros
@@ -122,8 +122,8 @@ gds_command = klayout -zz -r flow/common/gds.py -rd def=$(BUILD)/$(1)/final.def 
 	-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $($(1)_LEFS)" -rd cells="$(CELL_GDS) $($(1)_GDS)"
 
 .PHONY: gds-eq_slice
-gds-eq_slice: route-eq_slice
-	$(call run_stage,eq_slice,gds,$(BUILD)/eq_slice/route.digest flow/common/gds.py,$(call gds_command,eq_slice))
+gds-eq_slice: eco-eq_slice
+	$(call run_stage,eq_slice,gds,$(BUILD)/eq_slice/eco.digest flow/common/gds.py,$(call gds_command,eq_slice))
 
 # Timing ECO on the routed slice
 # ECO_SPEF_SLOW and ECO_SPEF_FAST may name a sign-off run's parasitics to repair against.

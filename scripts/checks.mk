@@ -11,7 +11,7 @@ TOP_STAGE = $(if $(filter final,$(CHECK_NETLIST)),eco,$(CHECK_NETLIST))
 TOP_RESULTS ?= $(BUILD)/mindoro_eq
 TOP_DESIGN ?= mindoro_eq
 TOP_NETLIST = $(TOP_RESULTS)/$(TOP_STAGE).v
-SLICE_SPEF ?= $(BUILD)/eq_slice/route.spef
+SLICE_SPEF ?= $(BUILD)/eq_slice/final.spef
 TOP_SPEF ?= $(TOP_RESULTS)/eco.spef
 MACRO_MODELS = rtl/macros/fakeregfile_64x64.v rtl/macros/fakeram_256x128.v
 

@@ -68,7 +68,7 @@ proc read_constraints {{scan_enable_free 1}} {
     if {[regexp -line {^\[(WARNING|ERROR)} $messages]} {
         error "constraints: $constraints reads with warnings"
     }
-    source $platform/setRC.tcl
+    source flow/common/parasitics.tcl
 }
 
 # Bar cells from repair
@@ -76,6 +76,22 @@ proc read_constraints {{scan_enable_free 1}} {
 # as in synthesis.
 proc bar_cells {} {
     set_dont_use [get_lib_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQ* DFFL* DFFASRHQN* DHL* DLL* SDFL* ICG*}]
+}
+
+# Repair hold with delay cells
+# Hold repair may take the HB delay cells and BUFx2, and no larger buffer: one HB
+# cell gives the delay of two or three buffers in less area, where the repair took
+# BUFx4 for half of its buffers before. The hold repair keeps setup_margin of setup
+# slack, because a delay cell slows the same path at the slow corner about twice as
+# much as at the fast one.
+set large_buffers {BUFx3* BUFx4* BUFx5* BUFx6* BUFx8* BUFx10* BUFx12* BUFx16* BUFx24*}
+proc repair_hold {hold_margin setup_margin} {
+    global large_buffers
+    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+    set_dont_use [get_lib_cells $large_buffers]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    unset_dont_use [get_lib_cells $large_buffers]
+    bar_cells
 }
 
 # Save a stage

@@ -7,9 +7,7 @@ bar_cells
 set_routing_layers -signal M2-M6
 
 # Build the tree
-# LVT buffers on M5 and M6. The clock wire estimate takes M5, whose resistance is about
-# a third of the platform's clock default.
-set_wire_rc -clock -layer M5
+# LVT buffers on M5 and M6.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     {*}$::env(CTS_OPTIONS)
@@ -23,10 +21,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair behind the tree
-# Hold keeps 8 ps in hand because flat timing of the top reads a slice's hold a few
-# picoseconds worse than the slice alone.
+# Hold keeps 8 ps in hand on the placement estimate, and the hold repair keeps 20 ps of
+# setup, since routing takes setup slack that the estimate does not see.
 repair_timing -setup
-repair_timing -hold -hold_margin 8
+repair_hold 8 20
 detailed_placement
 check_placement
 

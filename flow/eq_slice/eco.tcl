@@ -23,6 +23,8 @@ report_stage eco_before
 
 # Repair with the placed cells held
 # Only new and resized cells move in legalization, so the untouched wiring stays valid.
+# The fillers go first, since a held filler keeps its site.
+remove_fillers
 set block [ord::get_db_block]
 set held {}
 foreach inst [$block getInsts] {
@@ -31,10 +33,11 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-remove_fillers
+# The repair aims at 8 ps of setup and 5 ps of hold, the flow's margins, since these
+# extracted wires read within about a picosecond of sign-off's.
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin 8
+repair_timing -setup -setup_margin 8
+repair_hold 5 6
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -50,11 +53,11 @@ detailed_route -output_drc $results/reports/eco.drc.rpt -bottom_routing_layer M2
 # Save
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage eco
-write_def $results/eco.def
-write_verilog $results/eco.v
+write_def $results/final.def
+write_verilog $results/final.v
 
 # Time the result
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/eco.spef
-read_spef $results/eco.spef
+write_spef $results/final.spef
+read_spef $results/final.spef
 report_stage eco
