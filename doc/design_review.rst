@@ -204,7 +204,8 @@ ECO of release 1.1 are recorded in ``runs/release_1_1.rst``.
      - the RTL and bench changes are one patch under ``eco/``, applied to a
        copy by ``make source-1_1``; the release 1.1 configuration has a
        design description of its own; the new checks join the ``history``
-       run
+       run (commit bb53888; the change was later folded into ``rtl/`` and
+       ``tb/``, and ``make releases`` rebuilds release 1.1 from its commit)
      - the release 1.1 bench passes on the patched RTL and fails on the
        release 1.0 RTL, and the release 1.0 configuration passes its bench
        check beside the patch (Mindoro-EQ verification, Release 1.1 bench on
@@ -237,3 +238,75 @@ ECO of release 1.1 are recorded in ``runs/release_1_1.rst``.
        moves is counted
      - the frozen-layout figures of the release 1.1 sign-off and the trunk
        arrivals of ``make checks`` (``runs/release_1_1.rst``)
+
+Release 1.2
+-----------
+
+The plan of release 1.2, a rebuild of both levels with the release 1.1
+function that recovers hold buffers, area and power and puts in the spare
+cells, was reviewed against the requirements and the release 1.1 layouts
+before work began. Rows G1 to G5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - G1
+     - Counting hold buffers one at a time shows none needed, because a
+       buffer taken out alone never breaks hold, while a whole chain may be
+       needed (the 12 before ``radius[18]`` leave +5.1 ps at FF when all
+       go). A count by buffer overstates what can be recovered.
+     - serious
+     - hold buffers are grouped into chains by endpoint and judged in one
+       batch a mode and corner on sign-off's extraction, with all buffers,
+       then only the over-padding, at zero delay; the over-padding is
+       verified in all nine sessions
+     - ``make breakdown`` (``scripts/hold_chains.py``),
+       ``runs/breakdown_1_1.rst``
+   * - G2
+     - Aims made into sign-off bars would turn a recovery short of its aim
+       into an open sign-off item, and tempt the flow to trade a target of
+       the specification for area or power.
+     - serious
+     - the aims are unbounded goals of the configurations or project
+       figures, compared in the record; release 1.2 replaces 1.1 only with
+       SIGNOFF PASS at both levels and no aim's figure worse than in 1.1,
+       and a missed aim is a listed miss
+     - aims in ``runs/breakdown_1_1.rst``; the goals of
+       ``signoff/eq_slice.toml`` and ``signoff/mindoro_eq.toml``
+   * - G3
+     - Threshold and drive moves judged on a level's own slack read more
+       slack than flat timing has (release 1.1: flat ``func`` setup +5.7 ps
+       against +11.4 ps at the slice and +23.7 ps at the top), so they can
+       break a path across the slice boundary.
+     - serious
+     - the recovery stage holds every cell on a path through a partition
+       port and keeps a margin at least as large as the level-to-flat gap;
+       flat timing runs again in all three modes after it
+     - ``make check-flat-timing`` in ``func``, ``shift`` and ``capture``
+       after the stage
+   * - G4
+     - Under ``scan_clk`` the crossings run both ways, so a delay on one
+       clock's scan branch that helps requests into ``dsp_clk`` costs the
+       acknowledges, status and FIFO pointers back, and a balance made on
+       the placement estimate at one corner does not hold on the wires.
+     - serious
+     - a bound on the launch-to-capture leaf skew of each crossing at SS
+       and FF, both directions, and a trim of the scan-only delay on the
+       extracted wires after routing; padding still needed counts as needed
+     - capture and shift timed at SS and FF in sign-off at both levels
+   * - G5
+     - Both levels are full scan, so spare flops outside the chains would
+       fail the scan check, and a check that simply skipped them would also
+       pass a functional flop that fell out of its chain.
+     - serious
+     - the specification makes spare flops an exception; the scan check
+       passes an unchained flop only when it is a spare whose ``D``,
+       ``SI``, ``SE`` and ``CLK`` are all on a tie net
+     - the scan check on the layout, and its failure on an unchained
+       functional flop
