@@ -110,8 +110,8 @@ views_command = for corner in slow fast typical; do \
 	done
 
 .PHONY: views-eq_slice
-views-eq_slice: eco-eq_slice
-	$(call run_stage,eq_slice,views,$(BUILD)/eq_slice/eco.digest $(COMMON) flow/common/views.tcl constraints/eq_slice.sdc,$(call views_command,eq_slice,STAGE=eco))
+views-eq_slice: recover-eq_slice
+	$(call run_stage,eq_slice,views,$(BUILD)/eq_slice/recover.digest $(COMMON) flow/common/views.tcl constraints/eq_slice.sdc,$(call views_command,eq_slice,STAGE=recover))
 
 # Layout stream
 # The routed DEF takes the cells' own drawings; LEF and GDS lists of a level's macros
@@ -122,14 +122,25 @@ gds_command = klayout -zz -r flow/common/gds.py -rd def=$(BUILD)/$(1)/final.def 
 	-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $($(1)_LEFS)" -rd cells="$(CELL_GDS) $($(1)_GDS)"
 
 .PHONY: gds-eq_slice
-gds-eq_slice: eco-eq_slice
-	$(call run_stage,eq_slice,gds,$(BUILD)/eq_slice/eco.digest flow/common/gds.py,$(call gds_command,eq_slice))
+gds-eq_slice: recover-eq_slice
+	$(call run_stage,eq_slice,gds,$(BUILD)/eq_slice/recover.digest flow/common/gds.py,$(call gds_command,eq_slice))
 
 # Timing ECO on the routed slice
 # ECO_SPEF_SLOW and ECO_SPEF_FAST may name a sign-off run's parasitics to repair against.
 .PHONY: eco-eq_slice
 eco-eq_slice: route-eq_slice
 	$(call run_stage,eq_slice,eco,$(BUILD)/eq_slice/route.digest $(COMMON) flow/eq_slice/eco.tcl constraints/eq_slice.sdc $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) $(call pnr_command,eq_slice,eco))
+
+# Power recovery on the routed slice
+# Cells with setup slack to spare move to a higher threshold voltage, with the wires
+# kept. eq_slice_RECOVER_SPEF_SLOW and _FAST may name a sign-off run's parasitics to
+# time against beside the slice's own.
+.PHONY: recover-eq_slice
+recover-eq_slice: eco-eq_slice
+	$(call run_stage,eq_slice,recover,$(BUILD)/eq_slice/eco.digest $(COMMON) flow/common/recover.tcl \
+	    flow/eq_slice/recover.tcl constraints/eq_slice.sdc constraints/eq_slice_capture.sdc \
+	    $(eq_slice_RECOVER_SPEF_SLOW) $(eq_slice_RECOVER_SPEF_FAST),RECOVER_SPEF_SLOW=$(eq_slice_RECOVER_SPEF_SLOW) \
+	    RECOVER_SPEF_FAST=$(eq_slice_RECOVER_SPEF_FAST) $(call pnr_command,eq_slice,recover))
 
 # Hand-off views of the slice
 .PHONY: handoff-eq_slice

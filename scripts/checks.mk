@@ -11,7 +11,7 @@ TOP_STAGE = $(if $(filter final,$(CHECK_NETLIST)),eco,$(CHECK_NETLIST))
 TOP_RESULTS ?= $(BUILD)/mindoro_eq
 TOP_DESIGN ?= mindoro_eq
 TOP_NETLIST = $(TOP_RESULTS)/$(TOP_STAGE).v
-SLICE_SPEF ?= $(BUILD)/eq_slice/final.spef
+SLICE_SPEF ?= $(BUILD)/eq_slice/eco.spef
 TOP_SPEF ?= $(TOP_RESULTS)/eco.spef
 MACRO_MODELS = rtl/macros/fakeregfile_64x64.v rtl/macros/fakeram_256x128.v
 
@@ -124,6 +124,7 @@ checks-damaged:
 	$(call expect_failure,$(CHECK_PYTHON)/slvt_share.py --slice tests/cases/checks/slvt_over_limit.v,slvt_share,eq_slice SLVT share) \
 	$(call expect_failure,$(SCAN_DAMAGE) --work $(CHECKS)/damaged/scan_cut --damage cut,scan_shift_cut,chain 0 traced) \
 	$(call expect_failure,$(SCAN_DAMAGE) --work $(CHECKS)/damaged/scan_enable --damage enable,scan_shift_enable,chain 0 shifts) \
+	$(call expect_failure,$(SCAN_DAMAGE) --work $(CHECKS)/damaged/scan_spare --damage spare_clock,scan_shift_spare_clock,every flop on a chain) \
 	$(call expect_failure,$(CHECK_PYTHON)/xcheck.py --simulator '$(SIM)' --work $(CHECKS)/damaged/xcheck --damage,xcheck,power-up cfg_out_valid known) \
 	$(call expect_failure,$(CHECK_PYTHON)/idle_power.py --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
 	    $(POWER_PARASITICS) --simulator '$(SIM)' --netlist-options='$(SIM_NETLIST)' \

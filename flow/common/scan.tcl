@@ -35,7 +35,7 @@ proc swap_scan_flops {enable_port} {
 }
 
 # Stitch chains by location
-# The flops (all scan flops unless a list of instances is given) are cut into equal
+# The flops (all scan flops but the spares unless a list of instances is given) are cut into equal
 # vertical bands, one chain each, and each band is walked in a serpentine from south to
 # north. A chain never ends on a synchronizer's first stage (names matching
 # first_stage_pattern): such a flop is moved one place up its chain.
@@ -43,7 +43,7 @@ proc stitch_scan_chains {in_ports out_ports {chain_flops {}} {first_stage_patter
     set block [ord::get_db_block]
     if {![llength $chain_flops]} {
         foreach inst [$block getInsts] {
-            if {[string match SDFH* [[$inst getMaster] getName]]} {
+            if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
                 lappend chain_flops $inst
             }
         }

@@ -53,11 +53,11 @@ detailed_route -output_drc $results/reports/eco.drc.rpt -bottom_routing_layer M2
 # Save
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage eco
-write_def $results/final.def
-write_verilog $results/final.v
+write_def $results/eco.def
+write_verilog $results/eco.v
 
 # Time the result
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
+write_spef $results/eco.spef
+read_spef $results/eco.spef
 report_stage eco

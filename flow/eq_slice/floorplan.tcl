@@ -67,4 +67,8 @@ place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance 2
 # Insert taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
+# Insert the spare cells
+source flow/eq_slice/spares.tcl
+insert_slice_spares
+
 save_stage floorplan

@@ -150,18 +150,42 @@ proc reached_pins {net {inversions 0}} {
 # Check the chains
 # Each chain runs from scan_in[k] through flops, QN to SI, to scan_out[k]; buffers and
 # inverter pairs may stand between. Every flop is a scan flop on exactly one chain, every SE pin hangs on
-# scan_en, and no chain ends on a synchronizer's first stage.
+# scan_en, and no chain ends on a synchronizer's first stage. A spare flop is the one
+# exception: it stays off the chains only if it is named spare_* and its D, SI, SE and
+# CLK pins all lie on a net that a tie-low cell drives.
+proc tied_low {inst} {
+    foreach name {D SI SE CLK} {
+        set net [[$inst findITerm $name] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set driven 0
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal] && [string match TIELO* [[[$pin getInst] getMaster] getName]]} {
+                set driven 1
+            }
+        }
+        if {!$driven} {
+            return 0
+        }
+    }
+    return 1
+}
 set flops {}
 set plain 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [string match spare_* [$inst getName]] && [tied_low $inst]} {
+        incr spares
+    } elseif {[string match SDFH* $master]} {
         dict set flops [$inst getName] 0
     } elseif {[regexp {^(DFF|SDFL|DHL|DLL|ASYNC)} $master]} {
         incr plain
     }
 }
-expect "scan flops" [expr {$plain == 0 && [dict size $flops] > 0}] "[dict size $flops] scan flops, $plain flops without scan"
+expect "scan flops" [expr {$plain == 0 && [dict size $flops] > 0}] \
+    "[dict size $flops] scan flops, $plain flops without scan, $spares spare flops tied low"
 set enabled 0
 foreach reached [reached_pins [$block findNet scan_en]] {
     lassign $reached pin inversions
