@@ -50,7 +50,7 @@ insert_trunk $gates $root $geometry
 # Shorten the adc_clk root
 # The ADC inputs are timed against the adc_clk pin, so the capture tree's latency
 # sets the hold padding of every input, and that padding counts again in setup.
-# The root mux moves to its LVT version, as the dsp_clk one did.
+# The root mux, placed at the pin, moves to its LVT version as the dsp_clk one did.
 set adc_mux [$block findInst u_clock_control.u_adc_mux.u_mux]
 $adc_mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
 
@@ -117,11 +117,24 @@ set adc_net [output_net u_clock_control.u_adc_mux.u_mux Y]
 set cfg_net [output_net u_clock_control.u_cfg_mux.u_mux Y]
 set tree_nets [list $top_net $tap_net $history_net $adc_net $cfg_net]
 
+# Build the adc_clk tree by hand
+# Its registers stand in the strip west of the FIFO macros, around the mux. A
+# root buffer beside the mux drives one leaf buffer for each run of 40 registers
+# along the strip, so that a capture register is two buffers from the pin and the
+# ADC inputs need little hold padding.
+set adc_sinks [lmap pin [$adc_net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+set adc_leaves [build_strip_tree adc_tree $adc_net $adc_sinks 40 BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
+set adc_tree_cells [lmap inst [$block getInsts] {
+    expr {[string match adc_tree_* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+set_dont_touch [get_cells $adc_tree_cells]
+puts "cts: adc_clk tree of one root and $adc_leaves leaf buffers over [llength $adc_sinks] registers"
+
 # Build the leaf trees
 # LVT buffers, with the clock wires estimated on M5 as in the slice. Gate copies
 # are barred, since each region has exactly one gate with its enable flop.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
+clock_tree_synthesis -clk_nets [lmap net [list $top_net $tap_net $history_net $cfg_net] { $net getName }] \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -no_gate_clones {*}$::env(CTS_OPTIONS)
@@ -276,12 +289,8 @@ estimate_parasitics -placement
 # In shift mode scan_clk reaches every register through the three root muxes and
 # the functional trees behind them. A feeder beside the dsp_clk one carries it to
 # that root mux, and the adc_clk and cfg_clk muxes get branches of their own,
-# which are delayed until their registers arrive with the ungated dsp_clk ones,
-# since in shift mode the three domains share one clock. scan_clk is made a
-# clock and scan_mode held high for this alone.
+# which are delayed further down until their crossings with dsp_clk balance.
 # The muxes' dont_touch is lifted while their scan inputs are wired anew.
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_case_analysis 1 [get_ports scan_mode]
 set scan_pins [dict create]
 foreach pin $scan_sinks {
     regexp {u_(\w+)_mux} [[$pin getInst] getName] -> domain
@@ -301,29 +310,46 @@ buffer_pins scan_feed_pin BUFx16f_ASAP7_75t_L [expr {$first_x + 1.5}] [expr {$fi
     [list [$scan_middle findITerm A] [dict get $scan_pins adc]]
 detailed_placement
 estimate_parasitics -placement
-foreach domain {adc cfg} {
+foreach domain {adc cfg} side {1 -1} {
     set pin [dict get $scan_pins $domain]
     lassign [pin_centre $pin] x y
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [[$pin getInst] getName]/B1] \
-        -location [list [expr {$x - 2.0}] $y] -buffer_name scan_${domain}_branch -net_name scan_${domain}_branch
+        -location [list [expr {$x + 2.0 * $side}] $y] -buffer_name scan_${domain}_branch -net_name scan_${domain}_branch
 }
-detailed_placement
-estimate_parasitics -placement
-set scan_target [lindex [tree_arrival $top_net] 0]
-foreach domain {adc cfg} tree [list $adc_net $cfg_net] {
-    delay_tree [[dict get $scan_pins $domain] getNet] $scan_target $tree BUFx2_ASAP7_75t_L
-}
-detailed_placement
-estimate_parasitics -placement
-foreach domain {adc cfg} tree [list $adc_net $cfg_net] {
-    puts [format "cts: in shift mode the %s_clk registers arrive at %.1f ps, the ungated dsp_clk ones at %.1f ps" \
-        $domain [lindex [tree_arrival $tree] 0] [lindex [tree_arrival $top_net] 0]]
-}
-delete_clock [get_clocks scan_clk]
-set_case_analysis 0 [get_ports scan_mode]
 foreach pin $scan_sinks {
     [$pin getInst] setDoNotTouch 1
 }
+detailed_placement
+estimate_parasitics -placement
+
+# Report the trees before repair
+foreach net $tree_nets label {ungated tap_update history adc_clk cfg_clk} {
+    puts [format "cts: %-10s mean %.1f ps, %.1f to %.1f ps over %d sinks" $label {*}[tree_arrival $net]]
+}
+
+# Time ports against the tree
+# The port budgets count from the mean clock arrival, so the constraints are read
+# again now that the tree exists.
+set ::clock_tree_built 1
+set_mode func
+read_constraints
+set_propagated_clock [all_clocks]
+set registers [domain_registers]
+add_shift_mode
+estimate_parasitics -placement
+
+# Balance the scan branches
+# Under scan_clk every crossing between the domains is a hold path in both
+# directions, so each branch is delayed until the worse direction is least, at
+# both corners together. The routed wires are trimmed again in the ECO stage.
+foreach domain {adc cfg} {
+    lassign [balance_scan_branch $domain $registers {shift_slow shift_fast} {estimate_parasitics -placement}] \
+        added figures
+    puts "cts: $added delay buffers on the $domain scan branch"
+    report_crossings cts $domain $figures
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Keep the scan clock's cells
 set scan_cells {}
@@ -340,21 +366,6 @@ for {set index 0} {$index < [llength $scan_tree_nets]} {incr index} {
 set_dont_touch [get_cells $scan_cells]
 set_dont_touch [get_nets [lmap net $scan_tree_nets { $net getName }]]
 puts "cts: [llength $scan_cells] cells on the scan clock"
-
-# Report the trees before repair
-foreach net $tree_nets label {ungated tap_update history adc_clk cfg_clk} {
-    puts [format "cts: %-10s mean %.1f ps, %.1f to %.1f ps over %d sinks" $label {*}[tree_arrival $net]]
-}
-
-# Time ports against the tree
-# The port budgets count from the mean clock arrival, so the constraints are read
-# again now that the tree exists.
-set ::clock_tree_built 1
-set_mode func
-read_constraints
-set_propagated_clock [all_clocks]
-add_shift_mode
-estimate_parasitics -placement
 
 # Repair behind the tree
 repair_timing -setup

@@ -1,6 +1,7 @@
 # Top timing ECO on the routed database
 
 source flow/mindoro_eq/setup.tcl
+source flow/mindoro_eq/trunk.tcl
 open_stage route
 apply_tool_hooks
 set ::clock_tree_built 1
@@ -27,6 +28,7 @@ dict for {corner file} $spef_files {
 report_stage eco_before
 
 # Time the shift mode too
+set registers [domain_registers]
 add_shift_mode [dict create slow slow_wires fast fast_wires]
 puts [format "eco: both modes before repair, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -93,6 +95,30 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+
+# Trim the scan branches on the routed wires
+# The clock-tree stage balanced the crossings under scan_clk on the placement
+# estimate. The balance runs again on the extracted wires before the hold repair,
+# so that the repair pads only the spread within the trees. A new delay buffer
+# stands beside its mux, so its short wires are left untimed until the extraction
+# at the end of the stage. After the trim no crossing may be skewed by more than
+# the bound, either way, at SS or FF. A wider skew means that the branch cannot
+# follow the trees at both corners.
+set crossing_bound 40.0
+foreach domain {adc cfg} {
+    lassign [balance_scan_branch $domain $registers {shift_slow shift_fast} {}] added figures
+    puts "eco: $added delay buffers on the $domain scan branch"
+    report_crossings eco $domain $figures
+    check_crossing_bound eco $domain $figures $crossing_bound
+}
+set held [lmap inst $held { expr {[catch {$inst getName}] ? [continue] : $inst} }]
+set old_holds [dict create]
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        dict set old_holds [$inst getName] 1
+    }
+}
+
 repair_design -case_ports -slew_margin 10
 
 
@@ -111,6 +137,24 @@ foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 2
     incr padded
 }
 puts "eco: $padded hold endpoints padded"
+
+# Count the padding left on the crossings
+# Hold buffers on the worst hold path into each crossing endpoint under scan_clk,
+# at either corner, and how many of them the repair above put in.
+set crossing_holds [dict create]
+foreach {from to} {adc dsp dsp adc cfg dsp dsp cfg} {
+    foreach end [find_timing_paths -path_delay min -from [dict get $registers $from] -to [dict get $registers $to] \
+        -scenes {shift_slow shift_fast} -group_path_count 100000 -endpoint_path_count 1] {
+        foreach point [get_property $end points] {
+            set name [get_full_name [get_property $point pin]]
+            if {[regexp {^(hold[^/]*)/Y$} $name -> buffer]} {
+                dict set crossing_holds $buffer 1
+            }
+        }
+    }
+}
+set new_holds [llength [lmap name [dict keys $crossing_holds] { expr {[dict exists $old_holds $name] ? [continue] : $name} }]]
+puts "eco: [dict size $crossing_holds] hold buffers on the crossings' worst hold paths, $new_holds of them new"
 puts [format "eco: both modes after repair, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 set_mode shift
 report_checks -path_delay min -group_path_count 20 -format end > $results/reports/eco.shift_hold.txt

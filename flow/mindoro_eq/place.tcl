@@ -32,6 +32,19 @@ write_trunk_plan $results/reports/trunk_plan.txt $gates $root $geometry
 puts "place: cluster of [expr {2 * [dict size $gates] + 1}] cells at [format {%.2f %.2f} \
     [dict get $geometry centre_x] [dict get $geometry centre_y]]"
 
+# Place the adc_clk root mux at its pin
+# The ADC inputs are timed against adc_clk at the pin, so every picosecond of the
+# capture tree's insertion comes back as hold padding on 385 inputs. The mux
+# stands in the row strip west of the FIFO macros, beside the pin, and the
+# capture registers gather round it in that strip.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set adc_pin [[lindex [[$block findBTerm adc_clk] getBPins] 0] getBBox]
+set adc_pin_y [expr {([$adc_pin yMin] + [$adc_pin yMax]) / 2.0 / $dbu}]
+set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+place_on_row [$block findInst u_clock_control.u_adc_mux.u_mux] [expr {$core_west + 0.5}] $adc_pin_y
+puts [format "place: adc_clk root mux at %.2f %.2f" [expr {$core_west + 0.5}] $adc_pin_y]
+
 # Place without the chains
 set density 0.65
 global_placement -timing_driven -density $density

@@ -1,4 +1,4 @@
-# dsp_clk trunk: cluster and plan
+# Top clocks: trunk, trees and scan branches
 
 # Buffers, inverters and the like that a trace passes through
 proc is_repeater {master} {
@@ -346,4 +346,225 @@ proc node_offset {j sharing} {
     set row 0.27
     set position [expr {$sharing == 2 ? 1 - $j % 2 : 3 - $j % 4}]
     expr {($position - ($sharing - 1) / 2.0) * 2 * $row}
+}
+
+# Nearest point on a row, in microns
+# A cell put there is only roughly placed, and legalization settles it.
+proc nearest_row_point {x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set x_dbu [expr {round($x * $dbu)}]
+    set y_dbu [expr {round($y * $dbu)}]
+    set best {}
+    set best_distance 1e18
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set near_x [expr {min(max($x_dbu, [$box xMin]), [$box xMax] - 1000)}]
+        set near_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {abs($near_x - $x_dbu) + abs($near_y - $y_dbu)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list [expr {$near_x / double($dbu)}] [expr {$near_y / double($dbu)}]]
+        }
+    }
+    return $best
+}
+
+# Build a shallow tree over a strip of sinks
+# The root buffer stands beside the driver, and each leaf buffer at the centre of
+# a run of sinks that follow one another along y, so every sink sees two buffers
+# and only the root net is long.
+proc build_strip_tree {name net sinks per_leaf root_cell leaf_cell} {
+    set block [ord::get_db_block]
+    set located [lmap pin $sinks { list $pin {*}[pin_centre $pin] }]
+    set located [lsort -real -index 2 $located]
+    set leaves [expr {max(1, int(ceil([llength $located] / double($per_leaf))))}]
+    set driver ""
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver $pin
+        }
+    }
+    lassign [pin_centre $driver] driver_x driver_y
+    set leaf_inputs {}
+    for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+        set run [lrange $located [expr {$leaf * [llength $located] / $leaves}] \
+            [expr {($leaf + 1) * [llength $located] / $leaves - 1}]]
+        set pins [lmap item $run { lindex $item 0 }]
+        set x [expr {[tcl::mathop::+ {*}[lmap item $run { lindex $item 1 }]] / [llength $run]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $run { lindex $item 2 }]] / [llength $run]}]
+        set buffer [buffer_pins ${name}_leaf_$leaf $leaf_cell {*}[nearest_row_point $x $y] $pins]
+        $buffer setPlacementStatus PLACED
+        lappend leaf_inputs [$buffer findITerm A]
+    }
+    set root [buffer_pins ${name}_root $root_cell {*}[nearest_row_point [expr {$driver_x + 1.0}] $driver_y] $leaf_inputs]
+    $root setPlacementStatus PLACED
+    return $leaves
+}
+
+# Crossings under scan_clk
+# In the test modes the three domains share scan_clk, so every crossing between
+# them is timed for hold. The skew of a crossing is the capture register's clock
+# arrival less the launch register's and less the common path's credit, on the
+# worst hold path into each endpoint.
+proc crossing_skews {from to scene} {
+    set skews {}
+    foreach end [find_timing_paths -path_delay min -from $from -to $to -scenes $scene \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        set launch [get_property [lindex [get_property $end points] 0] arrival]
+        lappend skews [expr {([$end target_clk_delay] - abs([$end crpr])) * 1e12 - $launch}]
+    }
+    return $skews
+}
+
+# Worst skews of a domain's crossings with dsp_clk, each way, at each scene
+# The result maps each scene to the largest skew into dsp_clk and back.
+proc crossing_figures {domain registers scenes} {
+    set figures [dict create]
+    foreach scene $scenes {
+        set into [crossing_skews [dict get $registers $domain] [dict get $registers dsp] $scene]
+        set back [crossing_skews [dict get $registers dsp] [dict get $registers $domain] $scene]
+        if {$into eq {} || $back eq {}} {
+            error "trunk: no $domain crossings in scene $scene"
+        }
+        dict set figures $scene [list [tcl::mathfunc::max {*}$into] [tcl::mathfunc::max {*}$back] \
+            [tcl::mathfunc::min {*}$into] [tcl::mathfunc::min {*}$back] [llength $into] [llength $back]]
+    }
+    return $figures
+}
+
+# The larger of the worst skews each way, over the scenes
+proc crossing_worst {figures} {
+    set worst -1e9
+    dict for {scene values} $figures {
+        set worst [expr {max($worst, [lindex $values 0], [lindex $values 1])}]
+    }
+    return $worst
+}
+
+# Registers of each functional clock
+# Read in the functional mode, before the test modes are timed. The FIFO macros
+# take both clocks, so macros are left out.
+proc domain_registers {} {
+    set registers [dict create]
+    foreach domain {dsp adc cfg} {
+        dict set registers $domain [lmap cell [all_registers -clock ${domain}_clk] {
+            expr {[get_property $cell is_macro] ? [continue] : $cell}
+        }]
+    }
+    return $registers
+}
+
+# Take the wire off a net
+# A net whose pins change after routing is routed again from its guides.
+proc unroute_net {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# Add or take out one delay buffer in front of a root mux's scan input
+# A buffer is added beside the mux, or the delay buffer that drives the input is
+# taken out. The mux and the scan nets are held from repair, so their dont_touch
+# is lifted for the change and set again on every net of the branch. It returns
+# the move that undoes this one, or nothing if there was no buffer to take out.
+proc shift_scan_delay {mux move cell} {
+    set block [ord::get_db_block]
+    set pin [$mux findITerm B1]
+    set net [$pin getNet]
+    set held [$net isDoNotTouch]
+    $mux setDoNotTouch 0
+    $net setDoNotTouch 0
+    set changed [list $net]
+    if {$move eq "add"} {
+        lassign [pin_centre $pin] x y
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [$mux getName]/B1] \
+            -location [list [expr {$x + 1.0}] $y] -buffer_name scan_delay -net_name scan_delay]
+        set buffer [$block findInst [get_full_name $buffer]]
+        lappend changed [[$buffer findITerm Y] getNet]
+        set undo remove
+    } else {
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(scan_delay|tree_delay)} [$driver getName]]} {
+            $mux setDoNotTouch 1
+            $net setDoNotTouch $held
+            return ""
+        }
+        set input [[$driver findITerm A] getNet]
+        $input setDoNotTouch 0
+        $driver setDoNotTouch 0
+        $pin disconnect
+        $pin connect $input
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set changed [list $input]
+        set undo add
+    }
+    foreach changed_net $changed {
+        unroute_net $changed_net
+        $changed_net setSigType CLOCK
+        $changed_net setDoNotTouch $held
+    }
+    $mux setDoNotTouch 1
+    return $undo
+}
+
+# Balance the crossings of a domain under scan_clk
+# Delay buffers go in front of the domain's root mux, or come out, one at a time
+# while the worst skew over both directions and all scenes falls. update is run
+# after each change to estimate the wires again. It returns the number of
+# buffers added (negative if taken out) and the figures at the end.
+proc balance_scan_branch {domain registers scenes update {cell BUFx2_ASAP7_75t_L}} {
+    set mux [[ord::get_db_block] findInst u_clock_control.u_${domain}_mux.u_mux]
+    set figures [crossing_figures $domain $registers $scenes]
+    set worst [crossing_worst $figures]
+    set added 0
+    foreach move {add remove} {
+        while {abs($added) < 40} {
+            set undo [shift_scan_delay $mux $move $cell]
+            if {$undo eq ""} {
+                break
+            }
+            uplevel #0 $update
+            set next_figures [crossing_figures $domain $registers $scenes]
+            set next [crossing_worst $next_figures]
+            if {$next > $worst - 0.5} {
+                shift_scan_delay $mux $undo $cell
+                uplevel #0 $update
+                break
+            }
+            set worst $next
+            set figures $next_figures
+            incr added [expr {$move eq "add" ? 1 : -1}]
+        }
+        if {$added != 0} {
+            break
+        }
+    }
+    return [list $added $figures]
+}
+
+# Print the crossing figures of a domain
+proc report_crossings {stage domain figures} {
+    dict for {scene values} $figures {
+        lassign $values into back into_least back_least into_count back_count
+        puts [format "%s: %s crossings at %s, skew into dsp_clk %.1f ps (least %.1f, %d ends), back %.1f ps (least %.1f, %d ends)" \
+            $stage $domain $scene $into $into_least $into_count $back $back_least $back_count]
+    }
+}
+
+# Stop if a crossing is skewed beyond the bound
+proc check_crossing_bound {stage domain figures bound} {
+    set worst [crossing_worst $figures]
+    if {$worst > $bound} {
+        error [format "%s: %s crossings skewed by %.1f ps under scan_clk, over the %.1f ps bound" \
+            $stage $domain $worst $bound]
+    }
+    puts [format "%s: %s crossings within %.1f ps, against the %.1f ps bound" $stage $domain $worst $bound]
 }
