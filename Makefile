@@ -59,7 +59,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 
 # Layout stages
 # Each stage reads the database of the one before it and saves its own under build/LEVEL/.
-COMMON = flow/common/setup.tcl flow/common/scan.tcl
+COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/common/spares.tcl
 floorplan_after = synth
 pdn_after = floorplan
 place_after = pdn
@@ -69,7 +69,7 @@ route_after = cts
 define pnr_rule
 .PHONY: $(2)-$(1)
 $(2)-$(1): $($(2)_after)-$(1)
-	$$(call run_stage,$(1),$(2),$$(BUILD)/$(1)/$($(2)_after).digest $(COMMON) flow/$(1)/$(2).tcl constraints/$(1).sdc,$$(call pnr_command,$(1),$(2)))
+	$$(call run_stage,$(1),$(2),$$(BUILD)/$(1)/$($(2)_after).digest $(COMMON) flow/$(1)/spares.tcl flow/$(1)/$(2).tcl constraints/$(1).sdc,$$(call pnr_command,$(1),$(2)))
 endef
 $(foreach stage,floorplan pdn place cts route,$(eval $(call pnr_rule,eq_slice,$(stage))))
 
@@ -141,6 +141,13 @@ recover-eq_slice: eco-eq_slice
 	    flow/eq_slice/recover.tcl constraints/eq_slice.sdc constraints/eq_slice_capture.sdc \
 	    $(eq_slice_RECOVER_SPEF_SLOW) $(eq_slice_RECOVER_SPEF_FAST),RECOVER_SPEF_SLOW=$(eq_slice_RECOVER_SPEF_SLOW) \
 	    RECOVER_SPEF_FAST=$(eq_slice_RECOVER_SPEF_FAST) $(call pnr_command,eq_slice,recover))
+
+# Spare-cell inventory of a routed level, for a fix in metal alone
+# The top's last DEF is its ECO's.
+.PHONY: spare-inventory
+spare-inventory: handoff-eq_slice handoff-mindoro_eq
+	$(PYTHON) scripts/spare_inventory.py --def $(BUILD)/eq_slice/final.def --level eq_slice --out $(BUILD)/eq_slice/spares.tsv
+	$(PYTHON) scripts/spare_inventory.py --def $(BUILD)/mindoro_eq/eco.def --level mindoro_eq --out $(BUILD)/mindoro_eq/spares.tsv
 
 # Hand-off views of the slice
 .PHONY: handoff-eq_slice

@@ -16,6 +16,9 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 FLOP = re.compile(r"^(SDF|DFF)")
+TIE = re.compile(r"^TIE(LO|HI)")
+SPARE = "spare_"
+SPARE_PINS = ("D", "SI", "SE", "CLK")
 SHIFT_PERIOD_NS = 10
 PROGRESS_CYCLES = 200
 
@@ -67,12 +70,33 @@ def trace_chain(flat, start, end, chain_ends):
             raise NetlistError(f"{flat.leaves[item][0]}: QN is open")
 
 
-def damage_netlist(source, target, instance, pin):
-    """Tie one pin of one instance to 0 in a copy of a netlist."""
+def tied_spare(flat, leaf):
+    """Why an unchained flop is no tied spare, or None if it is one.
+
+    A spare goes by its name, spare_*, and has D, SI, SE and CLK on nets that a tie cell
+    drives and nothing else does."""
+    name = flat.leaves[leaf][0]
+    if not name.rsplit("/", 1)[-1].startswith(SPARE):
+        return "not a spare"
+    for pin in SPARE_PINS:
+        net = flat.output_net(leaf, pin)
+        if net is None:
+            return f"{pin} is open"
+        drivers = [flat.leaves[other][1] for other, other_pin, _ in
+                   (flat.connections[index] for index in flat.nets.get(net, []))
+                   if flat.direction(other, other_pin) != "input"]
+        if len(drivers) != 1 or not TIE.match(drivers[0]):
+            return f"{pin} is on {net}, driven by {', '.join(drivers) or 'no cell'}"
+    return None
+
+
+def damage_netlist(source, target, instance, pin, value="1'b0"):
+    """Put one pin of one instance on a constant or another net in a copy of a netlist."""
     text = Path(source).read_text()
     name = re.escape(instance)
     pattern = re.compile(rf"(\s{name}\s*\((?:[^;]*?))\.{pin}\s*\([^()]*\)", re.DOTALL)
-    text, count = pattern.subn(rf"\1.{pin}(1'b0)", text, count=1)
+    value = value + " " if value.startswith("\\") else value
+    text, count = pattern.subn(lambda match: f"{match.group(1)}.{pin}({value})", text, count=1)
     if count != 1:
         raise NetlistError(f"could not find pin {pin} of {instance} in {source}")
     Path(target).write_text(text)
@@ -145,8 +169,9 @@ def main():
     parser.add_argument("--margin", type=int, default=64, help="cycles shifted past the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--damage", choices=["cut", "enable"],
-                        help="tie the scan input (cut) or scan enable of a flop in chain 0 low, in a copy")
+    parser.add_argument("--damage", choices=["cut", "enable", "spare_clock"],
+                        help="tie the scan input (cut) or scan enable of a flop in chain 0 low, or put a "
+                             "spare flop's clock on the clock net of a chained flop (spare_clock), in a copy")
     args = parser.parse_args()
     tally = Tally("scan_shift")
     work = Path(args.work).resolve()
@@ -175,17 +200,19 @@ def main():
 
     # Damage a copy
     if args.damage:
-        pin = "SI" if args.damage == "cut" else "SE"
         try:
             probe = Flat(modules, args.top, ports)
             flops, _ = trace_chain(probe, top.bits(args.scan_in)[-1], probe.find(top.bits(args.scan_out)[-1]), {})
-            victim = flops[len(flops) // 2]
+            if args.damage == "spare_clock":
+                pin, victim, value = "CLK", *spare_clock_damage(probe, modules, set(flops))
+            else:
+                pin, victim, value = "SI" if args.damage == "cut" else "SE", flops[len(flops) // 2], "1'b0"
             owner = find_owner(netlists, victim)
             copy = work / ("damaged_" + Path(owner[0]).name)
-            damage_netlist(owner[0], copy, owner[1], pin)
+            damage_netlist(owner[0], copy, owner[1], pin, value)
         except (NetlistError, IndexError) as error:
             stop(tally, "damage", str(error))
-        tally.note(f"damage: {pin} of {victim} tied low in {copy}")
+        tally.note(f"damage: {pin} of {victim} put on {value} in {copy}")
         netlists = [str(copy) if path == owner[0] else path for path in netlists]
         modules = read_netlists(netlists)
         top = modules[args.top]
@@ -218,10 +245,25 @@ def main():
                     f"{chain_in} to {chain_out}: {len(flops)} flops, {inversions} inversions")
         chains.append((len(flops), inversions % 2) if flops else None)
         chained.update(flops)
-    all_flops = [name for name, cell in flat.leaves if FLOP.match(cell)]
-    unchained = [name for name in all_flops if name not in chained]
-    tally.check("every flop on a chain", not unchained,
-                f"{len(chained)} of {len(all_flops)} flops" + (f", not {unchained[0]}" if unchained else ""))
+    # Pass an unchained flop only as a tied spare
+    all_flops = [leaf for leaf, (name, cell) in enumerate(flat.leaves) if FLOP.match(cell)]
+    spares = []
+    loose = []
+    for leaf in all_flops:
+        name = flat.leaves[leaf][0]
+        if name in chained:
+            continue
+        try:
+            reason = tied_spare(flat, leaf)
+        except NetlistError as error:
+            reason = str(error)
+        if reason is None:
+            spares.append(name)
+        else:
+            loose.append(f"{name} ({reason})")
+    tally.check("every flop on a chain or a tied spare", not loose,
+                f"{len(chained)} of {len(all_flops)} flops on chains, {len(spares)} tied spares"
+                + (f", {len(loose)} neither, first {loose[0]}" if loose else ""))
     if all(chain is None for chain in chains):
         return tally.close()
 
@@ -281,6 +323,23 @@ def main():
                     mismatch or f"{cycles - length + 1} bits out after {length} cycles"
                     + (", inverted" if inverted else ""))
     return tally.close()
+
+
+def spare_clock_damage(flat, modules, chained):
+    """A spare flop and the clock net of a chained flop in the same module, as the
+    netlist names it there."""
+    for leaf, (name, cell) in enumerate(flat.leaves):
+        if not FLOP.match(cell) or not name.rsplit("/", 1)[-1].startswith(SPARE):
+            continue
+        scope = name.rsplit("/", 1)[0] + "/" if "/" in name else ""
+        for other, (other_name, other_cell) in enumerate(flat.leaves):
+            if other_name in chained and other_name.startswith(scope) and "/" not in other_name[len(scope):]:
+                local = other_name[len(scope):]
+                for module in modules.values():
+                    for instance in module.instances:
+                        if instance.name.lstrip("\\") == local and instance.pins.get("CLK"):
+                            return name, instance.pins["CLK"][0]
+    raise NetlistError("no spare flop beside a chained flop")
 
 
 def find_owner(netlists, path):

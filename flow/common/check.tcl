@@ -18,9 +18,43 @@ set failures {}
 set report $results/reports/$stage.$mode.unconstrained.txt
 file mkdir [file dirname $report]
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report
-if {[file size $report] > 0} {
+
+# Pass the spare flops
+# A spare flop's clock is tied low by design. Its clock pin may stand in the report
+# only when the pin's net is driven by a tie-low cell; any other line fails.
+set spare_clocks 0
+set other_lines {}
+set file [open $report]
+foreach line [split [read $file] \n] {
+    set pin [string trim $line]
+    if {$pin eq "" || [regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $pin]} {
+        continue
+    }
+    set tied 0
+    if {[regexp {^(spare_[^/]+)/CLK$} $pin -> name]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            set net [[$inst findITerm CLK] getNet]
+            if {$net ne "NULL"} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+            }
+        }
+    }
+    if {$tied} {
+        incr spare_clocks
+    } else {
+        lappend other_lines $pin
+    }
+}
+close $file
+if {[llength $other_lines]} {
     lappend failures "$mode: unconstrained endpoints or unclocked registers ($report)"
 }
+puts "check: $spare_clocks spare flops with a tied clock, [llength $other_lines] other lines in the report"
 
 # Check cell placement
 if {[catch {check_placement -verbose} message]} {

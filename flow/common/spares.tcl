@@ -133,8 +133,8 @@ proc spare_find_site {x y width taken taps reach} {
 
 # Insert, tie and keep one group
 # Every input joins the group's tie-low output, the flop's clock included, and every
-# output but that one stays open. The supply pins are joined here, because a cell under
-# set_dont_touch takes no new connection later.
+# output but that one stays open. The group is wired in full, supplies included, before
+# set_dont_touch, after which the database refuses new signal connections to its cells.
 proc spare_insert_group {prefix row x} {
     global spare_group
     set block [ord::get_db_block]

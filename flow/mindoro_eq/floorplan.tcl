@@ -321,4 +321,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Set the routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Insert the spare cells
+source flow/mindoro_eq/spares.tcl
+insert_top_spares
+
 save_stage floorplan

@@ -1,6 +1,7 @@
 # Top-level targets
 
 TOP_SCRIPTS = flow/mindoro_eq/setup.tcl flow/mindoro_eq/trunk.tcl flow/mindoro_eq/bumps.tcl flow/mindoro_eq/scan.tcl \
+	flow/mindoro_eq/spares.tcl \
 	$(PNR_HOOKS)
 SLICE_VIEWS_DIR = $(BUILD)/eq_slice
 SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS_DIR)/,eq_slice.lef eq_slice_slow.lib eq_slice_fast.lib eq_slice_insertion.txt)

@@ -60,7 +60,8 @@ proc stitch_flops {flops in_ports out_ports} {
 # Stitch the top's chains
 # Chains 0 to 7 run through the slices in column order in the netlist already,
 # and only their ends reach scan_out here. The top's own flops form chains 8 and
-# 9 (dsp_clk, gated regions included), 10 (adc_clk) and 11 (cfg_clk).
+# 9 (dsp_clk, gated regions included), 10 (adc_clk) and 11 (cfg_clk). Spare flops
+# have no clock and stay off the chains.
 proc stitch_top_chains {} {
     set block [ord::get_db_block]
     set last [$block findInst u_slice_7]
@@ -75,7 +76,7 @@ proc stitch_top_chains {} {
     }
     set domains {dsp_clk {} adc_clk {} cfg_clk {}}
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             dict lappend domains [flop_domain $inst] $inst
         }
     }
