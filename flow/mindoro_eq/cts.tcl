@@ -131,9 +131,8 @@ set_dont_touch [get_cells $adc_tree_cells]
 puts "cts: adc_clk tree of one root and $adc_leaves leaf buffers over [llength $adc_sinks] registers"
 
 # Build the leaf trees
-# LVT buffers, with the clock wires estimated on M5 as in the slice. Gate copies
-# are barred, since each region has exactly one gate with its enable flop.
-set_wire_rc -clock -layer M5
+# LVT buffers. Gate copies are barred, since each region has exactly one gate with
+# its enable flop.
 clock_tree_synthesis -clk_nets [lmap net [list $top_net $tap_net $history_net $cfg_net] { $net getName }] \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -369,7 +368,7 @@ puts "cts: [llength $scan_cells] cells on the scan clock"
 
 # Repair behind the tree
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold 5 20
 detailed_placement
 check_placement
 

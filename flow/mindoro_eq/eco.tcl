@@ -123,7 +123,7 @@ repair_design -case_ports -slew_margin 10
 
 
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_hold 5 5
 
 # Pad the last hold misses
 # Hold repair can leave an endpoint under its margin where it finds no place for
