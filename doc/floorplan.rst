@@ -129,8 +129,8 @@ masks needs new base layers. At the next rebuild of the layout the slice gets
 the same groups of spare cells as the top (Top floorplan, Spare cells): two
 each of ``NAND2x1``, ``NOR2x1``, ``INVx1`` and ``BUFx2``, one each of
 ``AO22x1``, ``OA22x2``, ``SDFHx1``, ``TIELOx1`` and ``TIEHIx1``, all
-``_ASAP7_75t_R``, 13 cells and 1.31 um\ :sup:`2` a group. They are not in the
-current layout.
+``_ASAP7_75t_R``, 13 cells and 1.31 um\ :sup:`2` a group. The layouts from
+release 1.2 on carry them.
 
 The slice is one region. Its 28,883 synthesized cells give 29 groups at one
 group for every 1,000 cells, rounded up to 30 for an even grid of 5 across by

@@ -362,7 +362,14 @@ Spare cells
 The layout of release 1.0 holds no spare cells at either level, so a change
 to its logic after masks needs new base layers. At the next rebuild of the
 layout each region of the top gets groups of spare cells, which a later fix can
-wire up by changing metal and vias alone. They are not in the current layout.
+wire up by changing metal and vias alone. The layouts from release 1.2 on
+carry them. The layout takes the regions below as boxes in microns
+(``flow/mindoro_eq/spares.tcl``), each the 5th to 95th percentile of its
+registers' positions in release 1.0. The ADC capture registers lie west of
+the FIFO column, so the ingress box reaches there, and the configuration row
+keeps to the north edge, clear of the tap update's upper row. Each group's
+tie-low net is ``spare_REGION_N_low``, since a net and an instance may not
+share a name in the netlist.
 
 Every group holds the same 13 cells, all RVT like most of the logic, and
 takes 1.31 um\ :sup:`2`, about 4.9 um of row:

@@ -571,6 +571,20 @@ Take them again from any later netlist before you generate patterns.
 Every one of the 30,204 flops is on a chain. The longest chain takes 3,392
 shift cycles, 33.9 us at 100 MHz.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 each level carries groups of spare cells for a later fix in
+metal and vias alone: 37 groups at the top and 30 in each slice, 13 cells a
+group (two NAND2, two NOR2, two inverters, two BUFx2, an AO22, an OA22, a scan
+flop and a tie-low and a tie-high cell). Every input of a group, the flop's
+clock included, is on the group's tie-low net ``spare_REGION_N_low``, the
+outputs are open, and the cells are kept from repair. The spare flops are
+on no chain (Mindoro-EQ specification, Modes). ``make spare-inventory``
+writes the list that such a fix starts from: instance, cell, region, group,
+location and orientation of every spare cell, as ``spares.tsv`` beside each
+level's last DEF. A fix in a slice changes all eight copies alike.
+
 Supply
 ------
 

@@ -465,6 +465,14 @@ each domain, ``scan_en`` opens every clock gate through its test enable, and
 every reset is held released. Both levels are full scan, and chains stay
 inside one clock domain.
 
+The spare flops of the layout's spare-cell groups are the one exception to
+full scan. A flop may stay off the chains only if it is named ``spare_*`` and
+its ``D``, ``SI``, ``SE`` and ``CLK`` pins all lie on a net that a tie cell
+drives and nothing else does. Any other flop off the chains, a spare flop
+whose clock joined a clock net among them, fails the scan check. A fix that
+puts a spare flop into use must stitch it into the chain of its clock domain
+in the same change.
+
 The kit has no two-input multiplexer cell, so each root mux is one AND-OR
 cell (``AO22x2_ASAP7_75t_R``) through which both clocks pass the same kind
 of arc. ``scan_mode`` is static: change it only with the clocks stopped, and
