@@ -205,3 +205,26 @@ page give the cause and the outcome of each run that decided something.
      - 0
      - 0 (539 of 1,334 windows over five draws, 107 of the 113 ECO windows)
      - 8,483.2 (top cells)
+   * - `release 1.2 candidate, slice <candidate_1_2.rst>`_
+     - ``eq_slice``
+     - b2cdbee
+     - built with calibrated estimates, delay-cell hold repair, spares and
+       the recovery stage; whole sign-off run passes every check but the
+       record comparison with release 1.1
+     - +12.2
+     - 0
+     - +7.4 (FF, every mode)
+     - 0
+     - 0 (default draw, 36 of 88 windows)
+     - 4,546.9 (with spares)
+   * - `release 1.2 candidate, top <candidate_1_2.rst>`_
+     - ``mindoro_eq``
+     - b2cdbee, then the slew repair
+     - built with the same changes, the built ``adc_clk`` tree and the
+       crossing balance; sign-off of timing, power, placement and crossings
+     - +34.4
+     - 0
+     - +7.0 (FF, every mode)
+     - 0
+     - not run
+     - 7,303.4 (top cells, with spares)

@@ -125,6 +125,11 @@ repair_design -case_ports -slew_margin 10
 repair_timing -setup -setup_margin 5
 repair_hold 5 5
 
+# Repair slew with a wider margin
+# Sign-off's extraction reads slew on long wires into the slices higher than the flow's:
+# a slice input pin read 278 ps here and 327 ps at sign-off, against its 320 ps limit.
+repair_design -case_ports -slew_margin 20
+
 # Pad the last hold misses
 # Hold repair can leave an endpoint under its margin where it finds no place for
 # delay (a scan hop between neighbouring flops, say). Each such endpoint with
