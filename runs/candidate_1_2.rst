@@ -185,4 +185,15 @@ What is still open
   commit e5a4952 into an empty folder: the routed DEFs of the slice, the top
   of release 1.0 and the top of release 1.1 came out with the recorded sha256,
   and the GDS of each was equal layer by layer (37, 50 and 50 layers, 0
-  differ). It has not run from a release 1.2 checkout.
+  differ). It has not run from a release 1.2 checkout. The layer comparison
+  (``scripts/gds_layers.py``) fails on a copy of the slice GDS with one M1
+  shape moved by 10 nm (``differs 30/0``, exit 1), and the pin comparison of
+  the abstracts (``make check-pins``) on a moved ``scan_out[3]``; the pin
+  comparison has not yet run on the candidate's abstracts.
+- The top's hold buffers (9,048) miss their aim of 8,000. This is the first
+  of the three attempts that the aims allow before a miss is final.
+- Flat timing on sign-off's extraction, rather than the flow's, read -0.8 ps
+  of hold in ``shift`` and ``capture`` at FF from ``cfg_rst_n`` to the first
+  stage of ``u_cfg_reset_sync`` on the release 1.1 netlists; the project's
+  flat timing check uses the flow's extraction and does not see it. Not yet
+  traced on the candidate.
