@@ -188,8 +188,10 @@ What is still open
   differ). It has not run from a release 1.2 checkout. The layer comparison
   (``scripts/gds_layers.py``) fails on a copy of the slice GDS with one M1
   shape moved by 10 nm (``differs 30/0``, exit 1), and the pin comparison of
-  the abstracts (``make check-pins``) on a moved ``scan_out[3]``; the pin
-  comparison has not yet run on the candidate's abstracts.
+  the abstracts (``make check-pins``) on a moved ``scan_out[3]``. On the
+  candidate's abstracts ``make check-pins`` passes at both levels: 681 pins
+  and 752 shapes of the slice and 683 pins and 1,131 shapes of the top equal
+  release 1.1's, supply pins and edge order included.
 - The top's hold buffers (9,048) miss their aim of 8,000. This is the first
   of the three attempts that the aims allow before a miss is final.
 - Flat timing on sign-off's extraction, rather than the flow's, read -0.8 ps
