@@ -143,11 +143,10 @@ recover-eq_slice: eco-eq_slice
 	    RECOVER_SPEF_FAST=$(eq_slice_RECOVER_SPEF_FAST) $(call pnr_command,eq_slice,recover))
 
 # Spare-cell inventory of a routed level, for a fix in metal alone
-# The top's last DEF is its ECO's.
 .PHONY: spare-inventory
 spare-inventory: handoff-eq_slice handoff-mindoro_eq
 	$(PYTHON) scripts/spare_inventory.py --def $(BUILD)/eq_slice/final.def --level eq_slice --out $(BUILD)/eq_slice/spares.tsv
-	$(PYTHON) scripts/spare_inventory.py --def $(BUILD)/mindoro_eq/eco.def --level mindoro_eq --out $(BUILD)/mindoro_eq/spares.tsv
+	$(PYTHON) scripts/spare_inventory.py --def $(BUILD)/mindoro_eq/final.def --level mindoro_eq --out $(BUILD)/mindoro_eq/spares.tsv
 
 # Hand-off views of the slice
 .PHONY: handoff-eq_slice

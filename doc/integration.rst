@@ -58,8 +58,9 @@ the table there, and release 1.1's top views the same names under
        (``make views-shift-mindoro_eq``)
    * - netlist
      - ``build/eq_slice/final.v``, also ``views/eq_slice.v``
-     - ``build/mindoro_eq/eco.v``, also ``views/mindoro_eq.v`` (the ECO's;
-       ``final.v`` is the routed netlist before the ECO)
+     - ``build/mindoro_eq/final.v``, also ``views/mindoro_eq.v`` (after the
+       power recovery; ``eco.v`` is the netlist before it and ``route.v`` the
+       routed netlist before the ECO)
    * - parasitics (SPEF), one file a corner
      - ``build/eq_slice/views/eq_slice_{slow,fast,typical}.spef``
      - ``build/mindoro_eq/views/mindoro_eq_{slow,fast,typical}.spef``

@@ -6,8 +6,8 @@ CHECK_PYTHON = cd $(CURDIR) && $(PYTHON) scripts
 # Netlists and parasitics of each level
 CHECK_NETLIST ?= final
 SLICE_NETLIST = $(BUILD)/eq_slice/$(CHECK_NETLIST).v
-# The top's last netlist is its ECO's.
-TOP_STAGE = $(if $(filter final,$(CHECK_NETLIST)),eco,$(CHECK_NETLIST))
+# The top's last netlist, like the slice's, is its power recovery's.
+TOP_STAGE = $(CHECK_NETLIST)
 TOP_RESULTS ?= $(BUILD)/mindoro_eq
 TOP_DESIGN ?= mindoro_eq
 TOP_NETLIST = $(TOP_RESULTS)/$(TOP_STAGE).v

@@ -3,7 +3,7 @@ design = "designs/mindoro_eq.json"
 
 [files]
 synth = "build/mindoro_eq/synth.v"
-def = "build/mindoro_eq/eco.def"
+def = "build/mindoro_eq/final.def"
 gds = "build/mindoro_eq/final.gds"
 
 # Aims of release 1.2, recorded and compared in its record, not bars of sign-off:

@@ -83,13 +83,19 @@ proc bar_cells {} {
 # cell gives the delay of two or three buffers in less area, where the repair took
 # BUFx4 for half of its buffers before. The hold repair keeps setup_margin of setup
 # slack, because a delay cell slows the same path at the slow corner about twice as
-# much as at the fast one.
+# much as at the fast one. With missed_only, an endpoint that already meets
+# hold_margin gets nothing: the repair otherwise also pads endpoints that meet the
+# margin narrowly, which on the extracted wires of the top were not needed.
 set large_buffers {BUFx3* BUFx4* BUFx5* BUFx6* BUFx8* BUFx10* BUFx12* BUFx16* BUFx24*}
-proc repair_hold {hold_margin setup_margin} {
+proc repair_hold {hold_margin setup_margin {missed_only 0}} {
     global large_buffers
     unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
     set_dont_use [get_lib_cells $large_buffers]
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    set options {}
+    if {$missed_only} {
+        lappend options -hold_missed_only
+    }
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$options
     unset_dont_use [get_lib_cells $large_buffers]
     bar_cells
 }

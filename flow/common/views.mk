@@ -14,7 +14,7 @@ shift_views_command = for corner in slow fast typical; do \
 # under the build folder and its last stage, and its database and hand-off views must be
 # built before.
 SHIFT_VIEWS_FOLDER ?= mindoro_eq
-SHIFT_VIEWS_STAGE ?= eco
+SHIFT_VIEWS_STAGE ?= recover
 SHIFT_VIEWS_RESULTS = $(BUILD)/$(SHIFT_VIEWS_FOLDER)
 
 # Shift views of the top

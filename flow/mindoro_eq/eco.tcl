@@ -2,6 +2,7 @@
 
 source flow/mindoro_eq/setup.tcl
 source flow/mindoro_eq/trunk.tcl
+source flow/mindoro_eq/eco_legalize.tcl
 open_stage route
 apply_tool_hooks
 set ::clock_tree_built 1
@@ -31,55 +32,6 @@ report_stage eco_before
 set registers [domain_registers]
 add_shift_mode [dict create slow slow_wires fast fast_wires]
 puts [format "eco: both modes before repair, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-
-# Read the cells that legalization could not place
-proc read_unplaced {file} {
-    set block [ord::get_db_block]
-    set cells {}
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    foreach {match name} [regexp -all -inline {"type": "inst", "name": "([^"]+)"} $text] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "eco: unplaced cell $name is not in the design"
-        }
-        lappend cells $inst
-    }
-    return [lsort -unique $cells]
-}
-
-# Free the held logic cells round the given cells
-proc free_neighbours {cells width height} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set reach_x [expr {round($width * $dbu)}]
-    set reach_y [expr {round($height * $dbu)}]
-    set freed 0
-    foreach cell $cells {
-        lassign [$cell getLocation] x y
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] ne "LOCKED"} continue
-            set box [$inst getBBox]
-            if {[$box xMax] < $x - $reach_x || [$box xMin] > $x + $reach_x
-                || [$box yMax] < $y - $reach_y || [$box yMin] > $y + $reach_y} continue
-            set master [$inst getMaster]
-            if {[$master isSequential] || [regexp {^(ICG|DLL|DHL)} [$master getName]]} continue
-            if {[regexp {^(clk|trunk|cts|fifo_clock|scan_clock)} [$inst getName]]} continue
-            set clock 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-                    set clock 1
-                }
-            }
-            if {$clock} continue
-            $inst setPlacementStatus PLACED
-            incr freed
-        }
-    }
-    return $freed
-}
 
 # Repair with the placed cells held
 # Only new and resized cells move in legalization, so the untouched wiring and the
@@ -122,8 +74,12 @@ foreach inst [$block getInsts] {
 repair_design -case_ports -slew_margin 10
 
 
+# Hold is repaired on the extracted wires to 10 ps, and only where an endpoint misses
+# it. Sign-off's extraction read hold within 4.8 ps of this stage's for 95% of the
+# endpoints under 30 ps, and within 0.5 ps at the median, so 10 ps keeps the flow's
+# 5 ps at sign-off.
 repair_timing -setup -setup_margin 5
-repair_hold 5 5
+repair_hold 10 5 1
 
 # Repair slew with a wider margin
 # Sign-off's extraction reads slew on long wires into the slices higher than the flow's:
@@ -142,6 +98,46 @@ foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 2
     incr padded
 }
 puts "eco: $padded hold endpoints padded"
+
+# Pad hold where sign-off or flat timing reads lower
+# Three kinds of hold path read lower in sign-off's extraction or in flat timing than
+# here, by a gap measured on the first build without padding margins at global
+# route (runs/candidate_1_2.rst). Each endpoint of such a path under the flow's
+# 5 ps plus its gap and 1 ps takes a delay cell in front of its pin, a round at a
+# time, while it keeps 60 ps of setup.
+# - Input ports under scan_clk: a port budget counts from the mean clock arrival at
+#   the registers, and in flat timing that mean takes in the slices' registers.
+#   cfg_in_last to u_config.parse_state[0] read 6.3 ps here and -7.9 ps flat.
+# - Crossings from dsp_clk into adc_clk and cfg_clk under scan_clk: the scan branch
+#   to the cfg_clk mux is a 230 um wire, which sign-off's extraction reads 16 ps
+#   slower, and the capture tree behind it 7 ps. u_config.ack_data[2] to
+#   response_words[1][2] read 12.5 ps here and -5.1 ps in sign-off, and the gap
+#   reached 19.9 ps on another endpoint.
+# - SRAM inputs: write data into u_tap_history read 8 ps lower in sign-off, against
+#   the SRAMs' 50 ps hold time.
+proc pad_hold {label margin scenes args} {
+    set total 0
+    for {set round 0} {$round < 4} {incr round} {
+        set added 0
+        foreach path [find_timing_paths {*}$args -path_delay min -slack_max $margin -scenes $scenes \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin slack_max] < 60} continue
+            if {[catch {insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name hold_pad -net_name hold_pad}]} continue
+            incr added
+        }
+        incr total $added
+        if {$added == 0} break
+    }
+    puts "eco: $total delay cells on $label under [format %.0f $margin] ps of hold"
+}
+pad_hold "input ports under scan_clk" 20.0 {shift_fast} -from [all_inputs -no_clocks]
+foreach domain {adc cfg} {
+    pad_hold "crossings from dsp_clk into ${domain}_clk" 26.0 {shift_fast} \
+        -from [dict get $registers dsp] -to [dict get $registers $domain]
+}
+set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "direction == input"]
+pad_hold "SRAM inputs" 14.0 {fast shift_fast} -to $sram_pins
 
 # Count the padding left on the crossings
 # Hold buffers on the worst hold path into each crossing endpoint under scan_clk,
@@ -203,43 +199,11 @@ puts "eco: $swaps hold buffers moved to LVT on failing setup paths"
 # cells in a window round it, which may move by up to the round's displacement.
 # Flops, clock gates and clock buffers stay held, so the clock trees keep their
 # wires. The third round doubles the window and the displacement.
-set origins [dict create]
-foreach inst $held {
-    dict set origins [$inst getName] [$inst getLocation]
-}
-set rounds {
-    {window {0 0} displacement {10 2}}
-    {window {4.0 1.08} displacement {10 2}}
-    {window {8.0 2.16} displacement {20 4}}
-}
-set report $results/reports/eco.unplaced.txt
-set round 0
-foreach settings $rounds {
-    incr round
-    set window [dict get $settings window]
-    if {$round > 1} {
-        set unplaced [read_unplaced $report]
-        set freed [free_neighbours $unplaced {*}$window]
-        puts "eco: round $round frees $freed held cells round [llength $unplaced] unplaced cells"
-    }
-    file delete $report
-    if {![catch {detailed_placement -max_displacement [dict get $settings displacement] -report_file_name $report} message]} {
-        puts "eco: legalized in round $round"
-        break
-    }
-    if {$round == [llength $rounds] || ![file exists $report]} {
-        error "eco: legalization failed in round $round: $message"
-    }
-}
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
+set legalized [legalize_eco $held $results/reports/eco.unplaced.txt]
 
 # Unroute the moved neighbours
-set moved 0
-foreach inst $held {
-    if {[$inst getLocation] eq [dict get $origins [$inst getName]]} continue
-    incr moved
+set moved [dict get $legalized moved]
+foreach inst [dict keys $moved] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -249,7 +213,7 @@ foreach inst $held {
         }
     }
 }
-puts "eco: $moved held cells moved in legalization"
+puts "eco: [dict size $moved] held cells moved in legalization"
 global_route -end_incremental
 
 # Fill and route the changed nets

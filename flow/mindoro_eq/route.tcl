@@ -134,11 +134,15 @@ foreach mux $muxes {
 }
 puts "route: $select_buffers buffers on the root muxes' selects"
 
-# Hold is repaired to 6 ps on the calibrated estimate, which reads within 4.9 ps of the
-# extracted wires for 97.5% of the near-critical ends; the ECO stage finishes on the
-# extracted wires.
+# No hold margin is added on the global routes
+# Their estimate reads the top's own clock leaves about 18 ps later than sign-off's
+# extraction at FF, while the slices' pins, on the trunk, come out right: hold on
+# the top's functional paths reads 8 ps low at the median and 35 ps low at the tenth
+# percentile, on scan hops 5 and 18 ps. A 6 ps hold margin here put in 5,221 buffers,
+# of which sign-off's extraction needed 346 (runs/candidate_1_2.rst). So only the
+# hold that the setup repair below mends on the estimate is repaired here, and the
+# ECO stage repairs hold to its margin on the extracted wires.
 repair_timing -setup -setup_margin 10
-repair_hold 6 15
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -172,8 +176,8 @@ check_antennas
 # Save
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage route
-write_def $results/final.def
-write_verilog $results/final.v
+write_def $results/route.def
+write_verilog $results/route.v
 
 # Time the routed wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -58,33 +58,61 @@ early-mindoro_eq: place-mindoro_eq
 # ECO_SPEF_SLOW and ECO_SPEF_FAST may name a sign-off run's parasitics to repair against.
 .PHONY: eco-mindoro_eq
 eco-mindoro_eq: route-mindoro_eq
-	$(call run_stage,mindoro_eq,eco,$(BUILD)/mindoro_eq/route.digest $(COMMON) $(TOP_SCRIPTS) $(SLICE_VIEW_FILES) flow/mindoro_eq/eco.tcl constraints/mindoro_eq.sdc $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) SLICE_VIEWS=$(SLICE_VIEWS_DIR) TOOL_HOOKS=$(PNR_HOOKS) $(call pnr_command,mindoro_eq,eco))
+	$(call run_stage,mindoro_eq,eco,$(BUILD)/mindoro_eq/route.digest $(COMMON) $(TOP_SCRIPTS) $(SLICE_VIEW_FILES) flow/mindoro_eq/eco.tcl flow/mindoro_eq/eco_legalize.tcl constraints/mindoro_eq.sdc $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) SLICE_VIEWS=$(SLICE_VIEWS_DIR) TOOL_HOOKS=$(PNR_HOOKS) $(call pnr_command,mindoro_eq,eco))
+
+# Legalization trial of the top ECO
+# The ECO's legalization runs on a copy of the routed top, with delay cells put in
+# on the pins of the most crowded bins of the rows, and the result is checked. Nothing
+# is routed or saved. ECO_TRIAL_LOAD (cells), ECO_TRIAL_BIN (bin edge in um) and
+# ECO_TRIAL_FENCE (1 keeps each new cell in its bin) set the load. The routed top
+# must have been built.
+ECO_TRIAL_RESULTS ?= $(BUILD)/mindoro_eq_legalize_trial
+.PHONY: eco-legalize-trial
+eco-legalize-trial:
+	@test -f $(BUILD)/mindoro_eq/route.odb || { echo "eco-legalize-trial: no $(BUILD)/mindoro_eq/route.odb"; exit 1; }
+	mkdir -p $(ECO_TRIAL_RESULTS)/reports
+	cp $(BUILD)/mindoro_eq/route.odb $(ECO_TRIAL_RESULTS)/route.odb
+	LEVEL=mindoro_eq RESULTS=$(ECO_TRIAL_RESULTS) SLICE_VIEWS=$(SLICE_VIEWS_DIR) TOOL_HOOKS=$(PNR_HOOKS) \
+	    ECO_TRIAL_LOAD=$(ECO_TRIAL_LOAD) ECO_TRIAL_BIN=$(ECO_TRIAL_BIN) ECO_TRIAL_FENCE=$(ECO_TRIAL_FENCE) \
+	    $(PNR) scripts/eco_legalize_trial.tcl 2>&1 | tee $(ECO_TRIAL_RESULTS)/trial.log
+
+# Power recovery on the routed top
+# After the ECO, cells with setup slack to spare move to a higher threshold voltage,
+# with the wires kept and the cells on paths through the slices' pins and the top's
+# ports held. Its database is the top's last.
+.PHONY: recover-mindoro_eq
+recover-mindoro_eq: eco-mindoro_eq
+	$(call run_stage,mindoro_eq,recover,$(BUILD)/mindoro_eq/eco.digest $(COMMON) $(TOP_SCRIPTS) $(SLICE_VIEW_FILES) \
+	    flow/common/recover.tcl flow/mindoro_eq/recover.tcl constraints/mindoro_eq.sdc constraints/mindoro_eq_capture.sdc \
+	    $(mindoro_eq_RECOVER_SPEF_SLOW) $(mindoro_eq_RECOVER_SPEF_FAST),RECOVER_SPEF_SLOW=$(mindoro_eq_RECOVER_SPEF_SLOW) \
+	    RECOVER_SPEF_FAST=$(mindoro_eq_RECOVER_SPEF_FAST) SLICE_VIEWS=$(SLICE_VIEWS_DIR) TOOL_HOOKS=$(PNR_HOOKS) \
+	    $(call pnr_command,mindoro_eq,recover))
 
 # Layout stream
-# The ECO's database is the top's last, so its DEF is streamed. The slice's own
+# The recovery's database is the top's last, so its DEF is streamed. The slice's own
 # stream goes in as the drawing of its eight copies. The kit's SRAMs have no
 # drawing, so their cells stay empty and sign-off takes them as black boxes.
 mindoro_eq_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	$(abspath $(SLICE_VIEWS_DIR)/eq_slice.lef)
 mindoro_eq_GDS = $(abspath $(SLICE_VIEWS_DIR)/final.gds)
 GDS_ALLOW_EMPTY = fakeregfile_64x64 fakeram_256x128
-top_gds_command = klayout -zz -r flow/common/gds.py -rd def=$(BUILD)/mindoro_eq/eco.def \
+top_gds_command = klayout -zz -r flow/common/gds.py -rd def=$(BUILD)/mindoro_eq/final.def \
 	-rd out=$(BUILD)/mindoro_eq/final.gds -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	-rd lefs="$(CELL_LEFS) $(mindoro_eq_LEFS)" -rd cells="$(CELL_GDS) $(mindoro_eq_GDS)" \
 	-rd empty="$(GDS_ALLOW_EMPTY)"
 
 .PHONY: gds-mindoro_eq
-gds-mindoro_eq: eco-mindoro_eq
-	$(call run_stage,mindoro_eq,gds,$(BUILD)/mindoro_eq/eco.digest $(SLICE_VIEWS_DIR)/final.gds flow/common/gds.py,$(top_gds_command))
+gds-mindoro_eq: recover-mindoro_eq
+	$(call run_stage,mindoro_eq,gds,$(BUILD)/mindoro_eq/recover.digest $(SLICE_VIEWS_DIR)/final.gds flow/common/gds.py,$(top_gds_command))
 
 # Timing views and abstract of the top
-# They are written from the ECO's database, with each corner's slice view.
-TOP_VIEW_INPUTS = $(BUILD)/mindoro_eq/eco.digest $(COMMON) flow/mindoro_eq/setup.tcl flow/common/views.tcl \
+# They are written from the recovery's database, with each corner's slice view.
+TOP_VIEW_INPUTS = $(BUILD)/mindoro_eq/recover.digest $(COMMON) flow/mindoro_eq/setup.tcl flow/common/views.tcl \
 	constraints/mindoro_eq.sdc $(SLICE_VIEW_FILES) $(SLICE_VIEWS_DIR)/eq_slice_typical.lib
 
 .PHONY: views-mindoro_eq
-views-mindoro_eq: eco-mindoro_eq
-	$(call run_stage,mindoro_eq,views,$(TOP_VIEW_INPUTS),$(call views_command,mindoro_eq,STAGE=eco SLICE_VIEWS=$(SLICE_VIEWS_DIR)))
+views-mindoro_eq: recover-mindoro_eq
+	$(call run_stage,mindoro_eq,views,$(TOP_VIEW_INPUTS),$(call views_command,mindoro_eq,STAGE=recover SLICE_VIEWS=$(SLICE_VIEWS_DIR)))
 
 # Hand-off of the top
 .PHONY: handoff-mindoro_eq
