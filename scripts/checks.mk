@@ -140,4 +140,6 @@ checks-damaged:
 	$(call expect_failure,$(CHECK_PYTHON)/flat_timing.py --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
 	    --top-spef $(TOP_SPEF) --slice-spef $(SLICE_SPEF) --pnr '$(PNR_CHECK)' --platform $(PLATFORM_DIR) \
 	    --work $(CHECKS)/damaged/flat_timing --damage,flat_timing,func SS setup) \
+	$(call expect_failure,LEVEL=mindoro_eq RESULTS=$(TOP_RESULTS) SLICE_VIEWS=$(BUILD)/eq_slice TOOL_HOOKS=$(PNR_HOOKS) \
+	    $(PNR_CHECK) scripts/crossing_bound_damaged.tcl,crossing_bound,crossing bound) \
 	test $$failed -eq 0
