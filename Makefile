@@ -148,6 +148,19 @@ spare-inventory: handoff-eq_slice handoff-mindoro_eq
 	$(PYTHON) scripts/spare_inventory.py --def $(BUILD)/eq_slice/final.def --level eq_slice --out $(BUILD)/eq_slice/spares.tsv
 	$(PYTHON) scripts/spare_inventory.py --def $(BUILD)/mindoro_eq/final.def --level mindoro_eq --out $(BUILD)/mindoro_eq/spares.tsv
 
+# Layout pictures of both levels for the README
+# Drawn from each level's GDS: M4 blue, M6 red, M7 green and the M9 mesh light grey
+# (the slice without M9, which it does not use).
+PICTURE_LAYERS_mindoro_eq = 40:4060d0 60:d03030 70:2ca02c 90:d8d8d8
+PICTURE_LAYERS_eq_slice = 40:4060d0 60:d03030 70:2ca02c
+PICTURE_WIDTH_mindoro_eq = 960
+PICTURE_WIDTH_eq_slice = 360
+.PHONY: pictures
+pictures: gds-eq_slice gds-mindoro_eq
+	$(foreach level,eq_slice mindoro_eq,klayout -zz -r scripts/picture.py -rd gds=$(BUILD)/$(level)/final.gds \
+	    -rd out=runs/$(level).png -rd width=$(PICTURE_WIDTH_$(level)) -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    -rd layers="$(PICTURE_LAYERS_$(level))" &&) true
+
 # Hand-off views of the slice
 .PHONY: handoff-eq_slice
 handoff-eq_slice: gds-eq_slice views-eq_slice

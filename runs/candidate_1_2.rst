@@ -168,34 +168,135 @@ checks (19 and 54 items): no slew, capacitance or fanout over its limit, and
 no negative slack in any mode at any corner; setup +34.5 ps at SS and hold
 +7.0 ps at FF in every mode. Its other checks were not run again.
 
+Second build: hold repair at its cause
+-------------------------------------
+
+The first build's 9,048 top hold buffers were traced to the stage that put
+them in, by comparing the instance names of the clock-tree, global-route and
+ECO databases with the classes of ``make breakdown``:
+
+.. list-table:: Top hold buffers of the first build by stage
+   :header-rows: 1
+
+   * - stage and margin
+     - buffers
+     - needed
+     - over-padding
+   * - clock tree, 5 ps on the placement estimate
+     - 3,061
+     - 2,312
+     - 749
+   * - global route, 6 ps on the calibrated estimate
+     - 5,221
+     - 346
+     - 4,875
+   * - ECO, 5 ps on extracted wires
+     - 766
+     - 94
+     - 672
+
+So the over-padding came from the global-route stage, not from the clock-tree
+stage as the first record guessed. Timing each endpoint's worst FF hold path
+on the global routes of that build and on sign-off's extraction shows why: the
+estimate puts the top's own clock leaves 18 to 22 ps late (median over the
+endpoints outside any padded chain), while a launch from a slice pin, on the
+trunk, comes out within 2 ps. On the chains that the stage padded, hold read
+low by 8.0 ps at the median and 35.5 ps at the tenth percentile (functional)
+and by 5.2 and 17.8 ps (scan hops). The repair at both stages also pads, by
+default, endpoints that meet the margin narrowly (1,004 endpoints at the ECO).
+
+The flow now repairs no hold margin at global route (the setup repair there
+still mends hold that it breaks on the estimate), and the ECO repairs hold on
+the extracted wires only at endpoints under its margin. Built from the same
+placement and tree, this first gave 3,772 hold buffers, but the sign-off
+run's slack check failed in ``shift`` and ``capture`` at FF (-6.0 ps on 68
+crossings from ``dsp_clk`` into ``cfg_clk``) and in ``func`` at FF (-2.1 ps on
+two SRAM write-data pins), and flat timing read -7.9 ps of hold from the input
+``cfg_in_last`` in ``shift``. Each of these paths reads lower in sign-off's
+extraction or in flat timing than in the flow:
+
+- the ``scan_clk`` branch to the ``cfg_clk`` mux is an unbuffered 230 um wire:
+  108.5 ps at FF in sign-off's extraction against 92.5 ps in the flow's, and
+  the capture tree behind it 7 ps more, so ``u_config.ack_data[2]`` to
+  ``response_words[1][2]`` read +12.5 ps in the flow and -5.1 ps in sign-off;
+- a port budget counts from the mean clock arrival at the registers, which in
+  flat timing takes in the slices' registers (6.3 ps at the top, -7.9 ps flat);
+- write data into the ``u_tap_history`` SRAMs read 8 ps lower in sign-off.
+
+A third try went at the first cause itself: two repeaters on each long scan
+branch and the ``scan_clk`` feeder routed like the trunk, on M6 and M7 at
+double width and spacing. The rebuilt tree moved the setup-critical paths, and
+flat ``func`` setup read -11.8 ps at SS on a chain of full adders that flat
+timing reads 68 ps slower than the top's own timing (56.5 ps there). That
+build was set aside, and the discrepancy is listed below.
+
+The build kept for release 1.2 has the first tree and routes, and closes the
+three gaps where they are measured: the ECO pads each endpoint of those three
+kinds of path to 5 ps plus its gap and 1 ps (20 ps on input ports under
+``scan_clk``, 26 ps on crossings from ``dsp_clk`` into ``adc_clk`` and
+``cfg_clk``, 14 ps on SRAM inputs). Over all endpoints under 30 ps at FF,
+sign-off's extraction read hold within 0.5 ps of the flow's at the median and
+within 4.8 ps for 95% of them, so the ECO's general hold margin is 10 ps,
+again only at endpoints that miss it.
+
+.. list-table:: Top, first build against the build kept for release (sign-off runs of timing, power and placement)
+   :header-rows: 1
+
+   * - figure
+     - first build
+     - kept build
+   * - hold buffers (count of the routed DEF)
+     - 9,048
+     - 4,068
+   * - standard-cell area, with spares
+     - 7,303.4 um2
+     - 7,003.5 um2
+   * - the top's power alone (the run names no slice run)
+     - 100.3 mW
+     - 99.8 mW
+   * - setup, worst of all modes and corners
+     - +34.4 ps
+     - +28.4 ps
+   * - hold, FF: ``func``, ``shift`` and ``capture``
+     - +7.0, +7.0, +7.0 ps
+     - +10.0, +5.9, +5.9 ps
+   * - flat timing (``make check-flat-timing``): ``func`` SS setup, FF hold
+       in each mode
+     - +3.2 ps; +0.9 ps at worst
+     - +5.3 ps; +7.7, +5.4, +5.4 ps
+
+The kept build also takes the top's power recovery into its hand-off: 4,447
+cells moved to a higher threshold voltage after 44 moves were taken back, and
+the top's leakage at SS fell from 0.472 to 0.374 mW in the stage's own
+reading (SLVT 10.9% to 6.9% of the top's cells). The ECO of the kept build added 316 hold cells: 142 from the repair
+to 10 ps, and 7, 165 and 2 delay cells on the input ports, the crossings into
+``cfg_clk`` and the SRAM inputs. The release run of the same commit built the
+same routed DEFs at both levels (sha256 equal to this build's).
+
 What is still open
 ------------------
 
-- Release 1.2 is not built from a clean checkout into an empty build folder,
-  and neither ``make signoff`` nor ``--record`` nor ``--release`` has run on
-  it. ``runs/signoff.csv`` still holds release 1.1.
-- The rule deck has not been run on a release 1.2 GDS beyond the slice's
-  default draw (36 of 88 windows, no judged marker); the extra seeds are not
-  yet fixed.
-- The top's power-recovery stage is written (``flow/mindoro_eq/recover.tcl``)
-  but not in its make rules; flat timing after a recovery at both levels was
-  run only on release 1.1 databases.
-- The 40 ps crossing bound has not been seen to fail on a bad input.
-- The release rebuild (``make releases``) ran once, from the working tree of
-  commit e5a4952 into an empty folder: the routed DEFs of the slice, the top
-  of release 1.0 and the top of release 1.1 came out with the recorded sha256,
-  and the GDS of each was equal layer by layer (37, 50 and 50 layers, 0
-  differ). It has not run from a release 1.2 checkout. The layer comparison
-  (``scripts/gds_layers.py``) fails on a copy of the slice GDS with one M1
-  shape moved by 10 nm (``differs 30/0``, exit 1), and the pin comparison of
-  the abstracts (``make check-pins``) on a moved ``scan_out[3]``. On the
-  candidate's abstracts ``make check-pins`` passes at both levels: 681 pins
-  and 752 shapes of the slice and 683 pins and 1,131 shapes of the top equal
-  release 1.1's, supply pins and edge order included.
-- The top's hold buffers (9,048) miss their aim of 8,000. This is the first
-  of the three attempts that the aims allow before a miss is final.
+The release run of these layouts is recorded in ``runs/release_1_2.rst``.
+Of the items that the first build left open, the top's power recovery is now
+in its make rules, the 40 ps crossing bound has been seen to fail on a delayed
+scan branch (``make checks-damaged``), and the top's hold buffers meet their
+aim at the second of the three attempts. Still open from these builds:
+
+- The top's own timing and flat timing disagree on chains of full adders: on
+  the set-aside third build one such path read +56.5 ps at the top and
+  -11.8 ps flat, with the same clock arrivals, and the timer's setting for
+  gate inputs that carry one signal did not change the top's figure. The
+  cause is not traced. The kept build reads +5.3 ps flat, so the flat margin
+  on ``func`` setup stays thin.
+- The gaps between the flow's extraction and sign-off's on long wires are
+  covered by padding margins measured on this build, not removed at their
+  cause; a new floorplan or tree can change them.
+- The timing ECO's legalizer moves a cell past its displacement limit with a
+  warning only. The stage now stops on a new cell moved beyond 20 um. Round 2
+  of the neighbour moves has run on a trial load (``make eco-legalize-trial``);
+  round 3 has not run, because a legalization that is sites short writes no
+  list of unplaced cells and so ends the rounds.
 - Flat timing on sign-off's extraction, rather than the flow's, read -0.8 ps
   of hold in ``shift`` and ``capture`` at FF from ``cfg_rst_n`` to the first
-  stage of ``u_cfg_reset_sync`` on the release 1.1 netlists; the project's
-  flat timing check uses the flow's extraction and does not see it. Not yet
-  traced on the candidate.
+  stage of ``u_cfg_reset_sync`` on the release 1.1 netlists. Not traced on
+  the release 1.2 netlists.
