@@ -9,6 +9,15 @@ macros. It runs at 1.0 GHz on ``dsp_clk``. Ports and registers are in the
 Mindoro-EQ interface description, and the arithmetic, clocks and resets in the
 Mindoro-EQ specification.
 
+Release 1.2 is the current layout. It rebuilds both levels from RTL with the
+release 1.1 function, so software sees no change (``ID`` keeps revision 1),
+and keeps the outline, pins, pin order, pin layers and supply feed of release
+1.1 at both levels (``make check-pins``). Its layout code is commit 2c43826,
+and ``make signoff`` from a clean clone into an empty build folder gave
+SIGNOFF PASS at both levels, then ``--release`` at both (runs/release_1_2.rst).
+Figures below are those of release 1.2 unless a table says otherwise; the
+budgets, clocks and supply feed are those of release 1.1.
+
 Release 1.1 adds the ``LOCK_LOSSES`` register and the revision in ``ID`` to
 the top by a functional ECO on the routed top of release 1.0; the slice is
 unchanged. Its layout code is commit bb53888, and ``make signoff`` from a
@@ -16,9 +25,8 @@ clean clone into a build folder that started empty gave SIGNOFF PASS for the
 slice, the top of release 1.0 and the top of release 1.1 (runs/release_1_1.rst).
 Release 1.0 is commit dbedb75 (runs/release_1_0.rst); its routed top is the
 same file as the layout of commit b10849f, and the release 1.1 build made it
-again byte for byte. Figures below are those of release 1.1 unless a table
-says release 1.0; the ECO left the top's budgets, clocks and supply as they
-were.
+again byte for byte. The ECO left the top's budgets, clocks and supply as
+they were.
 Each table names the run that made its figures. A figure marked *estimate*
 passes through an SRAM view of the kit, which exists for the typical corner
 only.
@@ -302,7 +310,7 @@ The scan ports take 40% of the period of their chain's clock in ``func`` and
 The slice's own ports are registered inside the slice. Its constraints give
 the top 75% of the cycle ahead of a slice input and 80% after a slice output.
 
-The top's sign-off runs of release 1.0 and 1.1 met these budgets:
+The top's sign-off runs of releases 1.0, 1.1 and 1.2 met these budgets:
 
 .. list-table::
    :header-rows: 1
@@ -310,13 +318,14 @@ The top's sign-off runs of release 1.0 and 1.1 met these budgets:
    * - item
      - result
    * - setup, ``func``
-     - +23.7 ps at SS (release 1.0: +20.1 ps)
+     - +28.4 ps at SS (release 1.1: +23.7 ps, 1.0: +20.1 ps)
    * - hold, ``func``
-     - +6.9 ps at FF
+     - +5.9 ps at FF (release 1.1: +6.9 ps)
    * - hold, ``shift``
-     - +17.2 ps at SS, +6.9 ps at FF
+     - +18.9 ps at SS, +5.9 ps at FF (release 1.1: +17.2 ps, +6.9 ps)
    * - port skew
-     - 6 ps to 13 ps in ``func`` (limit 50 ps), 148 ps in ``shift`` (limit 500 ps)
+     - 3 ps to 23 ps in ``func`` (limit 50 ps, 200 ps for ``cfg_clk``), 39 ps
+       in ``shift`` (limit 500 ps); release 1.1: 6 to 13 ps and 148 ps
    * - slew, capacitance and fanout
      - no pin over its limit in either mode at any corner
 
@@ -461,25 +470,25 @@ derivation are given in the Trunk plan. The project's clock check
      - result
    * - insertion, ``dsp_clk`` pin to any sink, SS
      - 600 ps
-     - 540.1 ps, at an SRAM clock pin
+     - 533.0 ps (release 1.1: 540.1 ps)
    * - skew within each slice, SS
      - 80 ps
-     - 15.5 ps
+     - 11.9 ps (release 1.1: 15.5 ps)
    * - skew across the block, SS
      - 100 ps
-     - 85.0 ps over 29,154 registers
+     - 92.3 ps over 29,162 registers (release 1.1: 85.0 ps)
    * - trunk arrivals at the eight slice ``clk`` pins, SS
      - within 20 ps
-     - 291.1 to 298.7 ps (7.5 ps apart)
+     - 292.9 to 298.7 ps (5.8 ps apart; release 1.1: 7.5 ps)
    * - trunk arrivals at the eight slice ``clk`` pins, FF
      - within 20 ps
-     - 178.5 to 183.3 ps (4.8 ps apart)
+     - 180.4 to 183.4 ps (3.0 ps apart; release 1.1: 4.8 ps)
    * - regional gate enables, setup slack at SS
      - positive
-     - 385.6 to 477.1 ps
+     - 457.0 to 503.4 ps (release 1.1: 385.6 to 477.1 ps)
    * - regional gate enables, hold slack at FF
      - positive
-     - 220.8 to 249.7 ps
+     - 210.3 to 225.6 ps (release 1.1: 220.8 to 249.7 ps)
 
 The symbol outputs are timed from the mean arrival of ``dsp_clk`` at the
 registers, so the clock that the FEC receives must be balanced against this
@@ -489,6 +498,12 @@ In ``shift`` every domain's root mux passes ``scan_clk``. The scan clock tree
 delays the ``adc_clk`` and ``cfg_clk`` branches until their registers arrive
 with the ungated ``dsp_clk`` registers: 333.8 ps and 328.2 ps against 332.0 ps
 (mindoro_eq sign-off 2, Shift-mode hold).
+
+Release 1.2 balances the ``scan_clk`` branches on the crossings' own skew at
+SS and FF instead, trims them again on the routed wires, and stops the flow if
+a crossing is skewed by more than 40 ps either way. On the release layout the
+worst crossing skew is 16.1 ps into ``adc_clk`` and 16.6 ps into ``cfg_clk``
+(runs/top_clocking_1_2.rst).
 
 Resets
 ------
@@ -633,22 +648,22 @@ the testbench.
      - value
      - run
    * - block at full load (workload)
-     - 248.1 mW, *estimate*
-     - top sign-off run of release 1.1 (248.14 mW; release 1.0 248.12 mW),
-       with each slice at its own run's 17.99 mW
+     - 237.6 mW, *estimate*
+     - top sign-off run of release 1.2 (237.63 mW; release 1.1 248.14 mW),
+       with each slice at its own run's 17.23 mW
    * - one slice at full load
-     - 17.99 mW
-     - slice sign-off run of the release 1.1 build, on the slice bench's
-       workload
+     - 17.23 mW
+     - slice sign-off run of release 1.2 (release 1.1: 17.99 mW), on the
+       slice bench's workload
    * - standard cells at full load
-     - 179.867 mW, *estimate*
-     - ``make checks-1_1``, gated idle, on the release 1.1 layout (release
-       1.0: 179.847 mW and 13.188 mW)
+     - 168.420 mW, *estimate*
+     - ``make checks``, gated idle, on the release 1.2 layout (release 1.1:
+       179.867 mW and 13.203 mW)
    * - standard cells at gated idle
-     - 13.203 mW, *estimate*
+     - 10.985 mW, *estimate*
      - as above
    * - gated idle against full load
-     - 7.3% (limit 18%), *estimate*
+     - 6.5% (limit 18%; release 1.1: 7.3%), *estimate*
      - as above
 
 The gated idle state has no valid samples, every slice gate closed and
@@ -665,13 +680,14 @@ the macros' typical-only views.
      - run
    * - ``eq_slice``
      - 1.0%
-     - 0.083% (0.52 mV) on VDD and 0.076% (0.48 mV) on VSS
-     - slice sign-off run of release 1.0
+     - 0.065% (0.41 mV) on VDD and 0.063% (0.40 mV) on VSS (release 1.0 and
+       1.1: 0.083% and 0.076%)
+     - slice sign-off run of release 1.2
    * - ``mindoro_eq``
      - 2.0%
-     - 1.68% (10.6 mV) on VDD and 1.66% (10.4 mV) on VSS, at FIFO macros 1
-       and 5, *estimate*
-     - top sign-off runs of release 1.0 and 1.1
+     - 1.64% (10.4 mV) on VDD and 1.62% (10.2 mV) on VSS, at FIFO macros 1
+       and 5, *estimate* (releases 1.0 and 1.1: 1.68% and 1.66%)
+     - top sign-off run of release 1.2
 
 The top's drop analysis takes each SRAM at its Liberty power at the workload
 plus the specification's assumed figure, 3 mW for a ``fakeregfile_64x64`` and
@@ -694,14 +710,16 @@ Open items
        hold the ECO's cells and wires. Every window with a new cell was read;
        six crossed only by rerouted wires were not. No draw found a marker
        that stock blocks do not also show. A marker outside the windows read
-       would not have been seen.
-     - top sign-off runs and ``--seed`` runs, runs/release_1_0.rst and
-       runs/release_1_1.rst
+       would not have been seen. On release 1.2, a new layout, five draws
+       read WINDOWS_TOP of the 1,334 windows, again with no such marker.
+     - top sign-off runs and ``--seed`` runs, runs/release_1_0.rst,
+       runs/release_1_1.rst and runs/release_1_2.rst
    * - DRC of the slice
-     - the rule deck read all 88 windows of the die over nine draws and
-       found no marker that stock blocks do not also show.
-     - slice sign-off run of release 1.0 and ``--seed`` runs,
-       runs/release_1_0.rst
+     - on release 1.0 the rule deck read all 88 windows of the die over nine
+       draws, and on release 1.2 76 of them over five draws; neither found a
+       marker that stock blocks do not also show.
+     - slice sign-off runs and ``--seed`` runs, runs/release_1_0.rst and
+       runs/release_1_2.rst
    * - mutants of the top
      - three survivors, which Mindoro-EQ verification, Mutants and coverage,
        explains as unobservable at the ports

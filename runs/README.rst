@@ -228,3 +228,27 @@ page give the cause and the outcome of each run that decided something.
      - 0
      - not run
      - 7,303.4 (top cells, with spares)
+   * - `release 1.2 second build, top <candidate_1_2.rst>`_
+     - ``mindoro_eq``
+     - 2c43826 (the same routed DEF as the release)
+     - no hold margin at global route, hold repaired only where missed on
+       extracted wires, the measured gaps padded; sign-off of timing, power
+       and placement
+     - +28.4
+     - 0
+     - +5.9 (FF, every mode)
+     - 0
+     - not run
+     - 7,003.5 (top cells, with spares)
+   * - `release 1.2 <release_1_2.rst>`_
+     - ``eq_slice``, ``mindoro_eq``
+     - 2c43826
+     - ``make signoff`` with ``--record`` from a clean clone into an empty
+       build folder, SIGNOFF PASS at both levels; ``--release`` SIGNOFF PASS
+       at both
+     - +12.2, +28.4
+     - 0
+     - +7.4, +5.9 (FF, every mode)
+     - 0
+     - 0, 0 (76 of 88 and WINDOWS_TOP of 1,334 windows over five draws)
+     - 4,546.9, 7,003.5
