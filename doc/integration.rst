@@ -711,7 +711,7 @@ Open items
        six crossed only by rerouted wires were not. No draw found a marker
        that stock blocks do not also show. A marker outside the windows read
        would not have been seen. On release 1.2, a new layout, five draws
-       read WINDOWS_TOP of the 1,334 windows, again with no such marker.
+       read 556 of the 1,334 windows, again with no such marker.
      - top sign-off runs and ``--seed`` runs, runs/release_1_0.rst,
        runs/release_1_1.rst and runs/release_1_2.rst
    * - DRC of the slice

@@ -250,5 +250,5 @@ page give the cause and the outcome of each run that decided something.
      - 0
      - +7.4, +5.9 (FF, every mode)
      - 0
-     - 0, 0 (76 of 88 and WINDOWS_TOP of 1,334 windows over five draws)
+     - 0, 0 (76 of 88 and 556 of 1,334 windows over five draws)
      - 4,546.9, 7,003.5

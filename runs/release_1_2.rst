@@ -414,7 +414,10 @@ Rule deck
 Before the runs, the extra draws were fixed at four at each level, seeds 5,
 11, 9 and 8 (the extra draws of release 1.1),
 with about 12 minutes a draw for the slice and 40 for the top, all on the
-release GDS of this build. Every draw passed with no judged marker.
+release GDS of this build. The top's draws took 55 to 58 minutes each at three
+threads beside the sign-off runs, and the slice's 11 to 12 minutes. Every draw
+passed with no judged marker (the ``--release`` runs draw the default windows
+again).
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +430,7 @@ release GDS of this build. Every draw passed with no judged marker.
      - 76 of 88
    * - ``mindoro_eq``
      - default and seeds 5, 11, 9, 8
-     - WINDOWS_TOP of 1,334
+     - 556 of 1,334
 
 Released layouts rebuilt
 ------------------------
