@@ -24,10 +24,17 @@ mindoro_eq_RTL ?= $(call design_files,mindoro_eq)
 # $(1) level, $(2) stage, $(3) input files, $(4) command. The digest covers the inputs'
 # names and contents, the command with its options and the tool versions, never file
 # dates, so a fresh checkout with an old build folder reruns nothing that is still valid.
+# Names and the command are hashed with the build folder and the checkout written as
+# {build} and {root}, so the same stage in a folder of another name, or named by an
+# absolute path, has the same digest.
+BUILD_PATHS = $(sort $(realpath $(BUILD)) $(abspath $(BUILD)))
+digest_paths = sed $(foreach path,$(BUILD_PATHS),-e 's|$(path)/|{build}/|g') \
+	-e 's;\(^\|[ ="]\)$(BUILD)/;\1{build}/;g' -e 's|$(CURDIR)/|{root}/|g'
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@for file in $(3); do test -f "$$file" || { echo "$(1) $(2): missing input $$file"; exit 1; }; done
-	@digest=$$( { for file in $(3); do echo "$$file"; cat "$$file"; done; echo '$(subst ','\'',$(4))'; echo '$(TOOL_VERSIONS)'; } | sha256sum | cut -d' ' -f1 ); \
+	@digest=$$( { for file in $(3); do echo "$$file" | $(digest_paths); cat "$$file"; done; \
+	    echo '$(subst ','\'',$(4))' | $(digest_paths); echo '$(TOOL_VERSIONS)'; } | sha256sum | cut -d' ' -f1 ); \
 	stamp=$(BUILD)/$(1)/$(2).digest; \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
 	    echo "$(1) $(2): up to date"; \
