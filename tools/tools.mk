@@ -27,6 +27,10 @@ CTS_OPTIONS = -max_skew 50
 # opened design (TOOL_HOOKS)
 PNR_HOOKS = tools/layout_hooks.tcl
 
+# Timer settings of the place-and-route tool for the project's flat timing check, so that
+# it times gate inputs as the sign-off timer does
+PNR_TIMING_HOOKS = tools/timing_hooks.tcl
+
 # Checks of a placed or routed level
 PNR_CHECK = laypnr -no_init -no_splash -threads 1 -exit
 
