@@ -395,3 +395,86 @@ on that item alone.
 arrivals that ``check-clock-targets`` timed. It names the layout by
 ``LAYOUT_ID`` (``git describe`` by default) and the checksum of the top's DEF,
 and writes nothing if an arrival file is missing or cannot be read.
+
+Hold buffer chains
+------------------
+
+``hold_chains.py`` splits the hold buffers of a signed-off level into those
+that hold needs and padding, for ``make breakdown`` (the method is in Power,
+area and hold buffers of release 1.1, Hold buffers by chain). It runs
+``hold_chains.tcl`` once for each mode and corner, and each run loads the level
+as the sign-off command's own timing session of that mode and corner loads it.
+It therefore reads these files of the sign-off run folder that you give with
+``--signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what is read
+     - read by
+   * - ``report.json``
+     - the level's name, and the setup and hold slack of each mode and corner
+     - ``hold_chains.py``
+   * - ``timing/MODE/CORNER/sta.tcl``
+     - the settings ``odb``, ``libs``, ``spef``, ``sdc``, ``vars``, ``root``
+       and ``helper`` of its header, evaluated in a safe interpreter; no other
+       line of the script runs
+     - ``hold_chains.tcl``
+   * - ``layout/export.tcl``
+     - the setting ``lefs`` of its header, read the same way
+     - ``hold_chains.tcl``
+   * - ``layout/final.def``
+     - the layout that the session reads (the name of ``odb`` with ``.def``),
+       and the hold buffers in its ``COMPONENTS`` section
+     - both
+   * - ``parasitics/CORNER.spef``
+     - the wires, as ``spef`` names them
+     - ``hold_chains.tcl``
+   * - ``timing/MODE/CORNER/sta.tsv``
+     - each endpoint's hold slack (the ``slack min`` records)
+     - ``hold_chains.py``
+
+The session then sources the file that ``helper`` names (the constraint
+procedures of the sign-off command, ``/opt/signoff/sdc.tcl``) and the
+constraints. Paths under the checkout that the run recorded are taken from
+``--build`` and from this checkout when the recorded ones are gone.
+
+The session repeats the loading steps of ``sta.tcl`` instead of running it, so
+a new version of the sign-off command could change those steps unseen. Two
+guards stop the script then, and neither lets a setting be read as empty:
+
+* Before any session, ``hold_chains.py`` takes the sha256 of every
+  ``sta.tcl`` that it will use and of ``export.tcl``, with the value of each
+  line that begins with ``set ::so::NAME`` left out, since those values name
+  the run's own files. Each digest must equal the one recorded in the script
+  (``SIGNOFF_SCRIPTS``). The 45 session scripts and 5 export scripts of the
+  sign-off runs of releases 1.1 and 1.2 (sign-off 1.6d) all give the recorded
+  digests. A changed or missing script fails the item ``sign-off scripts as
+  recorded``, which names the first such file. You must then compare the
+  steps of ``hold_chains.tcl`` with the new script and change them where they
+  differ before you record the new digest.
+* In each session, ``hold_chains.tcl`` requires every setting that it takes
+  to stand in the header exactly once and to hold a value (pairs of names and
+  values for ``vars``). Otherwise it stops with an error that names the
+  script and the setting.
+
+Further on, the script compares each session's unmodified timing with
+sign-off's own figures (the same endpoints, and the worst hold within 0.1 ps),
+so a load that differs from sign-off's in a way that the guards do not see
+fails there.
+
+Both guards were seen to fail on a changed copy of the release 1.2 slice run.
+With one line added to the ``func`` SS session script (a late cell derate of
+1.10 after the constraints), the script stopped before any session::
+
+   FAIL sign-off scripts as recorded: 1 of 4 changed, first the timing session
+   .../timing/func/SS/sta.tcl (sha256 68fc902baef36913, recorded b3848f55c4a6f3f2); ...
+   0 passed, 1 failed
+
+With the ``set ::so::spef`` line taken out of the ``func`` TT session script,
+``hold_chains.tcl`` alone stopped with ``sign-off's script
+.../timing/func/TT/sta.tcl sets ::so::spef nowhere: the script has changed``.
+On the unchanged slice run of release 1.2 (``--mode func``), 19 items passed:
+all four scripts matched, the three sessions found the 643 hold buffers of the
+DEF, and each corner's worst hold came within 0.02 ps of sign-off's.

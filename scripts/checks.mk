@@ -98,11 +98,12 @@ trunk-plan: check-clock-targets
 	    --out doc/trunk_plan.rst 2>&1 | tee $(CHECKS)/trunk_plan.log
 
 # Flat timing of the top with its slices
+# The timer settings make the place-and-route tool time gate inputs as sign-off does.
 check-flat-timing:
 	@mkdir -p $(CHECKS)
 	$(CHECK_PYTHON)/flat_timing.py --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
 	    --top-spef $(TOP_SPEF) --slice-spef $(SLICE_SPEF) --pnr '$(PNR_CHECK)' --platform $(PLATFORM_DIR) \
-	    --work $(CHECKS)/flat_timing 2>&1 | tee $(CHECKS)/flat_timing.log
+	    --hooks $(PNR_TIMING_HOOKS) --work $(CHECKS)/flat_timing 2>&1 | tee $(CHECKS)/flat_timing.log
 
 # Each check on a damaged input
 # Each run must fail, and on the item that the damage aims at; a run that passes, or
@@ -139,7 +140,7 @@ checks-damaged:
 	    --work $(CHECKS)/damaged/clock_trunk --damage trunk,clock_targets_trunk,SS trunk arrivals) \
 	$(call expect_failure,$(CHECK_PYTHON)/flat_timing.py --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
 	    --top-spef $(TOP_SPEF) --slice-spef $(SLICE_SPEF) --pnr '$(PNR_CHECK)' --platform $(PLATFORM_DIR) \
-	    --work $(CHECKS)/damaged/flat_timing --damage,flat_timing,func SS setup) \
+	    --hooks $(PNR_TIMING_HOOKS) --work $(CHECKS)/damaged/flat_timing --damage,flat_timing,func SS setup) \
 	$(call expect_failure,LEVEL=mindoro_eq RESULTS=$(TOP_RESULTS) SLICE_VIEWS=$(BUILD)/eq_slice TOOL_HOOKS=$(PNR_HOOKS) \
 	    $(PNR_CHECK) scripts/crossing_bound_damaged.tcl,crossing_bound,crossing bound) \
 	test $$failed -eq 0

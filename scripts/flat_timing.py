@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--slice-spef-ff", help="parasitics of the slice at FF, if not the SS file")
     parser.add_argument("--pnr", required=True, help="command that runs a Tcl script in the timer")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
+    parser.add_argument("--hooks", help="Tcl file of the timer's own settings, sourced once the design is linked")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--mode", action="append", choices=MODES,
@@ -44,12 +45,14 @@ def main():
     spefs = {"SS": (args.top_spef, args.slice_spef),
              "FF": (args.top_spef_ff or args.top_spef, args.slice_spef_ff or args.slice_spef)}
     inputs = [args.top_netlist, args.slice_netlist] + [path for pair in spefs.values() for path in pair if path]
+    inputs += [args.hooks] if args.hooks else []
     missing = sorted({path for path in inputs if not Path(path).is_file()})
     if missing:
         stop(tally, "inputs", "missing " + ", ".join(missing))
     with_parasitics = all(all(pair) for pair in spefs.values())
     tally.check("parasitics of both levels", with_parasitics,
                 "read at each corner" if with_parasitics else "none given, so wires are left out")
+    print(f"timer settings: {args.hooks or 'none given, so the timer keeps its defaults'}", flush=True)
     try:
         modules = read_netlists([args.top_netlist])
     except (OSError, NetlistError) as error:
@@ -75,7 +78,8 @@ def main():
                 "FLAT_TOP": TOP, "FLAT_SDC": str(ROOT / "constraints" / CONSTRAINTS[mode]),
                 "FLAT_SPEF": str(Path(top_spef).resolve()) if top_spef else "",
                 "FLAT_SLICE_SPEF": str(Path(slice_spef).resolve()) if slice_spef else "",
-                "FLAT_SLICES": " ".join(slices), "FLAT_DAMAGE": "1" if args.damage else ""})
+                "FLAT_SLICES": " ".join(slices), "FLAT_DAMAGE": "1" if args.damage else "",
+                "FLAT_HOOKS": str(Path(args.hooks).resolve()) if args.hooks else ""})
             code = run(shlex.split(args.pnr) + [str(SCRIPT)], work / f"{mode}_{corner}.log", args.timeout, cwd=ROOT,
                        echo=lambda line: line.startswith(("Error", "[ERROR", "damage")))
             result = None
@@ -95,6 +99,9 @@ def main():
                 continue
             setup_wns, setup_tns, hold_wns, hold_tns = result
             rows.append((mode, corner, setup_wns, setup_tns, hold_wns, hold_tns))
+            for line in output.read_text().splitlines():
+                if line.startswith("REFERENCE"):
+                    print("  " + line, flush=True)
             worst = [line for line in output.read_text().splitlines() if line.startswith("PATH")]
             firsts = [next((line for line in worst if line.startswith(f"PATH {kind} ")), None) for kind in ("max", "min", "data")]
             for line in filter(None, firsts):

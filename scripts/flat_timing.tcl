@@ -29,6 +29,12 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design -hier $::env(FLAT_TOP)
 
+# Apply the timer's own settings
+# The file comes from the tools' make include, since only tools/ names the timer's own commands.
+if {$::env(FLAT_HOOKS) ne ""} {
+    source $::env(FLAT_HOOKS)
+}
+
 # Read the parasitics of each level
 if {$::env(FLAT_SPEF) ne ""} {
     source [file join [file dirname [info script]] parasitics.tcl]
@@ -55,6 +61,77 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# Count the port budgets from the top's own registers
+# The constraints put each port delay at the register nearest the mean clock arrival,
+# and here that mean takes in the slices' registers, which the top's own timing sees as
+# blocks. Each delay with a reference pin is given again with the top's register (at FF
+# on sign-off's extraction of release 1.2 the flat choice arrived 23.7 ps earlier).
+proc top_reference {clock slices} {
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        set cell [get_cells -of_objects $pin]
+        if {[lsearch -exact $slices [lindex [split $name /] 0]] >= 0 || [get_property $cell is_memory]} continue
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} continue
+        lappend times [list $name [expr {($early + $late) / 2.0}]]
+    }
+    if {![llength $times]} {
+        error "no register of the top on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $times { lindex $item 1 }]] / [llength $times]}]
+    set ranked [lmap item [lsort -index 0 $times] { list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0] }]
+    return [lindex [lsort -real -index 0 $ranked] 0 1]
+}
+
+proc referenced_delays {file} {
+    set stream [open $file]
+    set lines [lmap line [split [read $stream] \n] {
+        if {![regexp {^set_(input|output)_delay .*-reference_pin} $line]} continue
+        set line
+    }]
+    close $stream
+    return $lines
+}
+
+write_sdc -no_timestamp $reports.read.sdc
+set delays [referenced_delays $reports.read.sdc]
+set moves {}
+foreach line $delays {
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+        error "cannot read the delay '$line'"
+    }
+    if {![dict exists $moves $clock]} {
+        set chosen [top_reference $clock $::env(FLAT_SLICES)]
+        dict set moves $clock [list $pin $chosen]
+        puts $output [format "REFERENCE %s %s %.3f %s %.3f" $clock $pin [get_property [get_pins $pin] arrival_min_rise] \
+            $chosen [get_property [get_pins $chosen] arrival_min_rise]]
+    }
+    lassign [dict get $moves $clock] old new
+    if {$pin ne $old} {
+        error "$clock has two reference pins, $old and $pin"
+    }
+    if {$new ne $pin} {
+        eval [string map [list " -add_delay" "" "\{$pin\}" "\{$new\}"] $line]
+    }
+}
+write_sdc -no_timestamp $reports.sdc
+set written [referenced_delays $reports.sdc]
+dict for {clock pair} $moves {
+    set tag "-clock \[get_clocks {$clock}\]"
+    set count [llength [lmap line $delays { if {[string first $tag $line] < 0} continue; set line }]]
+    set kept [llength [lmap line $written {
+        if {[string first $tag $line] < 0 || [string first "{[lindex $pair 1]}" $line] < 0} continue
+        set line
+    }]]
+    if {$kept != $count || [llength $written] != [llength $delays]} {
+        error "$clock: $kept of $count delays name [lindex $pair 1] after the change"
+    }
+}
+
 if {$::env(FLAT_DAMAGE) ne ""} {
     damage_worst_endpoint
 }

@@ -2,6 +2,7 @@
 """Hold buffer chains of a signed-off level: the buffers that hold needs and the padding."""
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -25,6 +26,16 @@ ADC_PORT = re.compile(r"^(adc_data\[\d+\]|adc_valid)$")
 TYPES = ["ADC input", "scan hop", "scan_clk crossing", "functional", "no timed path"]
 PATH_KINDS = {"base", "bare", "through", "miss", "final"}
 EPSILON = 0.0005
+# Sign-off's scripts in its run folder whose settings the timing session takes over
+# Each digest is of the script with the value of every 'set ::so::NAME' line at the
+# start of a line left out, since those name the run's own files. Both were read off
+# the sign-off runs of releases 1.1 and 1.2 (sign-off 1.6d), which all agree.
+SIGNOFF_SCRIPTS = {
+    "timing session": ("timing/{mode}/{corner}/sta.tcl",
+                       "b3848f55c4a6f3f2d2bd43a08c8316c77cbee1357a948037712c1b8aa76593e8"),
+    "layout export": ("layout/export.tcl", "e3b419a9db3c6d2d4a26a6642ddf7af14b9fa5c2e3749b07f4815ea9f10400be"),
+}
+SETTING = re.compile(r"^(set ::so::[A-Za-z_]+) .*$", re.M)
 
 
 class ReportError(Exception):
@@ -93,6 +104,30 @@ class Session:
             self.ended = True
         else:
             raise ValueError(f"unknown record {kind}")
+
+
+def script_digest(path):
+    """sha256 of a sign-off script with its run's own settings left out."""
+    return hashlib.sha256(SETTING.sub(r"\1", path.read_text()).encode()).hexdigest()
+
+
+def check_signoff_scripts(tally, folder, modes):
+    """Stop unless every script that the sessions read is the one their steps follow."""
+    paths = {}
+    for label, (pattern, expected) in SIGNOFF_SCRIPTS.items():
+        for mode in modes:
+            for corner in CORNERS:
+                paths[folder / pattern.format(mode=mode, corner=corner)] = (label, expected)
+    changed = []
+    for path, (label, expected) in sorted(paths.items()):
+        digest = script_digest(path) if path.is_file() else "missing"
+        if digest != expected:
+            changed.append(f"the {label} {path} (sha256 {digest[:16]}, recorded {expected[:16]})")
+    if changed:
+        stop(tally, "sign-off scripts as recorded",
+             f"{len(changed)} of {len(paths)} changed, first {changed[0]}; hold_chains.tcl loads the level by "
+             "the steps of the recorded script, so compare them with the new one before recording its digest")
+    tally.check("sign-off scripts as recorded", True, f"{len(paths)} read")
 
 
 def timing_session(args, task, mode, corner, work, extra=None):
@@ -226,6 +261,7 @@ def main():
                or not (args.signoff / "timing" / mode / corner / "sta.tcl").is_file()]
     if missing:
         stop(tally, "modes and corners of sign-off", "missing " + ", ".join(missing))
+    check_signoff_scripts(tally, args.signoff, args.modes)
 
     # Unmodified timing, then every hold buffer at zero delay
     survey = run_batch(args, tally, "survey", work)

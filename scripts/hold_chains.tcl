@@ -20,42 +20,52 @@ proc progress {text} {
         [expr {([clock milliseconds] - $::started) / 1000.0}]]
 }
 
-# Read the settings of sign-off's own session
-# Only the assignments of its header are evaluated, in a safe interpreter.
-set session $signoff/timing/$mode/$corner/sta.tcl
-if {![file exists $session]} {
-    error "no timing session for $mode $corner: $session"
-}
-set reader [interp create -safe]
-$reader eval {namespace eval so {}}
-set file [open $session]
-foreach line [split [read $file] \n] {
-    if {[regexp {^set ::so::(odb|libs|spef|sdc|vars|root|helper) } $line]} {
-        $reader eval $line
+# Read settings from a header of sign-off's scripts
+# Only the assignments are evaluated, in a safe interpreter. Each setting that the
+# steps below need must stand there exactly once and name something, so that a changed
+# script stops the session instead of leaving a setting empty.
+proc read_settings {path names} {
+    if {![file exists $path]} {
+        error "no sign-off script: $path"
     }
+    set reader [interp create -safe]
+    $reader eval {namespace eval so {}}
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set pattern "^set ::so::([join $names |]) "
+    foreach line [split $text \n] {
+        if {[regexp $pattern $line -> name]} {
+            incr seen($name)
+            $reader eval $line
+        }
+    }
+    set found {}
+    foreach name $names {
+        if {![info exists seen($name)] || $seen($name) != 1} {
+            interp delete $reader
+            error "sign-off's script $path sets ::so::$name [expr {[info exists seen($name)] ? "$seen($name) times" : "nowhere"}]: the script has changed"
+        }
+        set value [$reader eval [list set ::so::$name]]
+        if {![llength $value] || ($name eq "vars" && [llength $value] % 2)} {
+            interp delete $reader
+            error "sign-off's script $path gives ::so::$name as '$value': the script has changed"
+        }
+        dict set found $name $value
+    }
+    interp delete $reader
+    return $found
 }
-close $file
-foreach name {odb libs spef sdc vars root helper} {
-    set setting($name) [$reader eval [list set ::so::$name]]
-}
+
+# Take the settings of sign-off's own session
+set session $signoff/timing/$mode/$corner/sta.tcl
+array set setting [read_settings $session {odb libs spef sdc vars root helper}]
 
 # Take the LEF files from sign-off's export of the layout
 # Sign-off's final.odb has an older schema than the place-and-route tool reads, so
 # the session reads the DEF that sign-off exported it from, with the same LEF files.
-set export $signoff/layout/export.tcl
-if {![file exists $export]} {
-    error "no layout export: $export"
-}
-set file [open $export]
-foreach line [split [read $file] \n] {
-    if {[regexp {^set ::so::lefs } $line]} {
-        $reader eval $line
-    }
-}
-close $file
-set setting(lefs) [$reader eval {set ::so::lefs}]
+array set setting [read_settings $signoff/layout/export.tcl {lefs}]
 set setting(def) [file rootname $setting(odb)].def
-interp delete $reader
 
 # Map a recorded path to this workspace
 # The recorded root of the release run may be gone. Its build folder then maps to
