@@ -7,6 +7,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/releases.mk
 include scripts/breakdown.mk
+include eco/rules.mk
 
 BUILD ?= build
 PYTHON ?= python3
@@ -205,6 +206,8 @@ ci:
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/$$level.function || exit 1; \
 	done
+	$(MAKE) source-1_3
+	signoff run signoff/mindoro_eq_1_3.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/mindoro_eq_1_3.function
 	$(MAKE) check-eq_slice targets-eq_slice equiv-eq_slice
 	signoff run signoff/eq_slice.toml --early $(BUILD)/eq_slice/place.def --out $(BUILD)/ci/eq_slice.early
 	$(MAKE) check-xcheck

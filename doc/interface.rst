@@ -4,8 +4,11 @@ Mindoro-EQ interface
 This page gives what you see at the ports and registers of Mindoro-EQ,
 fully enough to verify the block from it. The arithmetic and the timing
 behind it are in the Mindoro-EQ specification. It describes the function
-of release 1.1, which differs from release 1.0 only in the revision in
-``ID`` and the ``LOCK_LOSSES`` register. Later layout releases keep it.
+of release 1.3, which differs from that of releases 1.1 and 1.2 only in
+``CONTROL.keep_snapshots`` and the revision in ``ID``. Release 1.1 differs
+from release 1.0 only in the revision and the ``LOCK_LOSSES`` register. The
+RTL under ``rtl/`` holds release 1.2, and the release 1.3 RTL is ``rtl/``
+with the patch ``eco/release_1_3.patch`` applied.
 
 Top ports
 ---------
@@ -269,21 +272,22 @@ Registers
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x4D51_0100 + TAPS``
-     - ``[7:0]`` taps per arm, ``[15:8]`` revision (1, and 0 at release
-       1.0), ``[31:16]`` block identity
+     - ``0x4D51_0200 + TAPS``
+     - ``[7:0]`` taps per arm, ``[15:8]`` revision (2 at release 1.3, 1
+       at releases 1.1 and 1.2, 0 at release 1.0), ``[31:16]`` block identity
    * - ``0x0001``
      - ``CONTROL``
      - RW
      - ``0x4``
-     - ``[0]`` freeze, ``[1]`` sleep, ``[2]`` x_first
+     - ``[0]`` freeze, ``[1]`` sleep, ``[2]`` x_first, ``[3]``
+       keep_snapshots
    * - ``0x0002``
      - ``COMMAND``
      - WO
      - 
      - ``[0]`` load_taps, ``[1]`` clear_status, ``[2]`` release_history;
-       each bit acts once when written as 1, and the bits of one write act
-       in the same ``dsp_clk`` cycle
+       each bit acts once when written as 1, in the ``dsp_clk`` cycle after
+       the write lands, and the bits of one write act in the same cycle
    * - ``0x0003``
      - ``STEP``
      - RW
@@ -344,10 +348,18 @@ ignored. ``clear_status`` clears ``fifo_overflow``, ``fifo_underflow``,
 and is cleared by a load or a reset.
 
 ``LOCK_LOSSES`` counts the losses of lock, the events that freeze the
-history, as the Mindoro-EQ specification gives in Lock detector. The
-``dsp_clk`` reset clears it too, and a ``cfg_clk`` reset alone keeps it.
-Release 1.0 has no ``LOCK_LOSSES``, and address ``0x000A`` is unmapped
-there.
+history while ``keep_snapshots`` is clear, as the Mindoro-EQ specification
+gives in Lock detector. The ``dsp_clk`` reset clears it too, and a
+``cfg_clk`` reset alone keeps it. Release 1.0 has no ``LOCK_LOSSES``, and
+address ``0x000A`` is unmapped there.
+
+``keep_snapshots`` keeps the tap history running through a loss of lock.
+While it is 1, a loss does not set ``history_frozen``, the snapshots go on
+and ``LOCK_LOSSES`` still counts the loss. Writing 1 does not release a
+history that is already frozen, which only ``release_history`` does. Like
+the other ``CONTROL`` bits, it is replayed after a ``dsp_clk`` reset and
+read back after a ``cfg_clk`` reset. Releases 1.0 to 1.2 ignore a write of
+``CONTROL[3]`` and read it as zero.
 
 Requests that meet
 ------------------
@@ -372,6 +384,22 @@ Requests that meet
    * - loss of lock in the cycle in which ``clear_status`` acts
      - the clear goes first and the loss is counted, so ``LOCK_LOSSES``
        reads 1
+   * - ``CONTROL`` write that sets ``keep_snapshots``, landing in the cycle
+       of a loss of lock
+     - the loss sees the value before the write and freezes the history.
+       A loss in the next cycle, in which a ``COMMAND`` bit written at the
+       same time would act, leaves it running.
+   * - ``CONTROL`` write that clears ``keep_snapshots``, landing in the
+       cycle of a loss of lock
+     - the loss sees ``keep_snapshots`` still set and leaves the history
+       running. A loss in the next cycle freezes it.
+   * - ``keep_snapshots`` set while the history is frozen
+     - the history stays frozen until ``release_history``
+   * - loss of lock during the replay after a ``dsp_clk`` reset, with
+       ``keep_snapshots`` set
+     - the history keeps running. ``CONTROL`` is the first item of the
+       replay, and the lock detector starts out of lock and needs at least
+       64 good blocks before it can lose lock.
    * - ``load_taps`` and an adaptation update in the same cycle
      - the load wins, and the sums in flight are discarded
    * - ``load_taps`` while frozen

@@ -16,18 +16,43 @@ partitions, ``eq_slice``, each produce one symbol per polarization per cycle.
 Ports, registers and the configuration packets are given in the interface
 description (Mindoro-EQ interface).
 
-This specification describes the function of release 1.1, which the RTL
-builds. Release 1.1 added a count of the losses of lock (``LOCK_LOSSES``,
-address ``0x000A``) and a revision in ``ID[15:8]``, which reads 1 where
-release 1.0 reads 0. Release 1.1 was built as an ECO on the routed top of
-release 1.0, and the slice is the same in both.
+This specification describes the function of release 1.3. Release 1.3 adds
+bit 3 of ``CONTROL``, ``keep_snapshots``, which keeps the tap history running
+through a loss of lock (see Lock detector), and reads revision 2 in
+``ID[15:8]``. It changes the release 1.2 layout of the top in metal alone,
+on its spare cells, and the slice stays as it is. The RTL under ``rtl/`` is
+that of release 1.2, which has the function of release 1.1. The release 1.3
+RTL is ``rtl/`` with the patch ``eco/release_1_3.patch`` applied, which
+``make source-1_3`` does in a copy under the build folder.
+
+Release 1.1 added a count of the losses of lock (``LOCK_LOSSES``, address
+``0x000A``) and the revision in ``ID[15:8]``. It was built as an ECO on the
+routed top of release 1.0, and the slice is the same in both.
 
 The revision in ``ID[15:8]`` counts the releases of the function that
 software sees: registers, fields, commands and their behaviour. A layout
-release that leaves all of those as they are, such as release 1.2, keeps the
-revision. You tell the layout releases apart in the hand-off by the release
-named in the integration notes and by the sign-off record of each release,
-never from the device.
+release that leaves all of those as they are keeps the revision. You tell
+such releases apart in the hand-off by the release named in the integration
+notes and by the sign-off record of each release, never from the device.
+
+.. list-table:: Revision in ``ID[15:8]``
+   :header-rows: 1
+
+   * - release
+     - revision
+     - function
+   * - 1.0
+     - 0
+     - the first release
+   * - 1.1
+     - 1
+     - adds ``LOCK_LOSSES``
+   * - 1.2
+     - 1
+     - the function of release 1.1 on a new layout
+   * - 1.3
+     - 2
+     - adds ``CONTROL.keep_snapshots``
 
 Sizing parameter
 ----------------
@@ -375,17 +400,25 @@ raise ``LOCK_THRESHOLD`` (400 served at 10 dB in the reference model) or
 clear ``x_first``.
 
 A loss of lock freezes the tap history (``STATUS.history_frozen``) until
-the command ``release_history`` is written.
+the command ``release_history`` is written, unless ``CONTROL.keep_snapshots``
+is set. While ``keep_snapshots`` is 1, a loss of lock leaves
+``history_frozen`` as it is, so the snapshots go on. Setting
+``keep_snapshots`` does not release a history that is already frozen. Only
+``release_history`` does. A loss is judged by the ``dsp_clk`` copy of
+``keep_snapshots`` as it stands in the cycle of the loss, so a ``CONTROL``
+write that lands in that cycle does not affect it (Mindoro-EQ interface,
+Requests that meet). Release 1.2 and earlier have no ``keep_snapshots``, and
+every loss freezes the history there.
 
 Each loss of lock also adds one to ``LOCK_LOSSES``, an 8-bit count that
 stays at 255 once it gets there. Every loss counts, also while adaptation is
-frozen or the history is already frozen. A load, a reset and the X first
-lock are not losses. ``clear_status`` and the ``dsp_clk`` reset set the count
-to zero, and a loss in the cycle in which ``clear_status`` acts is counted
-after the clear (Mindoro-EQ interface, Requests that meet). The count is a
-register of the ``dsp_clk`` side of the configuration unit, clocked like the
-lock detector from the ungated ``dsp_clk`` tree. Release 1.0 has no such
-count.
+frozen, while the history is already frozen and while ``keep_snapshots``
+keeps it running. A load, a reset and the X first lock are not losses.
+``clear_status`` and the ``dsp_clk`` reset set the count to zero, and a loss
+in the cycle in which ``clear_status`` acts is counted after the clear
+(Mindoro-EQ interface, Requests that meet). The count is a register of the
+``dsp_clk`` side of the configuration unit, clocked like the lock detector
+from the ungated ``dsp_clk`` tree. Release 1.0 has no such count.
 
 Tap history
 ~~~~~~~~~~~
@@ -399,7 +432,8 @@ update into all four macros at the write pointer, which then advances and
 wraps after 255. Updates are counted from the write of ``SNAPSHOT_INTERVAL``
 or from reset, and the count runs on while the history is frozen. The
 snapshot due with the update of the window that loses lock is still
-written, and none after it until ``release_history``.
+written. With ``keep_snapshots`` clear none is written after it until
+``release_history``, and with ``keep_snapshots`` set the snapshots go on.
 
 A history read and a snapshot write can meet on the same single-port macro.
 The write then goes first, and the read is performed in the next cycle, so
@@ -407,8 +441,9 @@ a read of the entry being written returns the new taps. The history's
 regional clock gate is open only in cycles that write or read a macro. With
 ``SNAPSHOT_INTERVAL = 1`` and an update in every cycle, a read that has
 waited one cycle takes the macro and the snapshot due in that cycle is
-dropped, so that a read is always answered. A loss of lock and
-``release_history`` in the same cycle leave the history frozen.
+dropped, so that a read is always answered. With ``keep_snapshots`` clear,
+a loss of lock and ``release_history`` in the same cycle leave the history
+frozen. With it set, the history is released.
 
 Sleep
 ~~~~~
@@ -624,9 +659,11 @@ corrected to the design, not the design to the estimate.
 
 The counts are those of release 1.0, without the eight flops of
 ``LOCK_LOSSES`` and their logic that release 1.1 adds to the configuration
-unit. They come from ``build/eq_slice/synth.v`` and
-``build/mindoro_eq/synth.v``, synthesized from the RTL of commit 464e9c0 with
-the synthesis script and constraints of commit db3ebf3, in the clean rebuild
+unit, and without the two flops of ``keep_snapshots`` (the ``cfg_clk``
+register and its ``dsp_clk`` copy) and their logic that release 1.3 adds.
+They come from ``build/eq_slice/synth.v`` and ``build/mindoro_eq/synth.v``,
+synthesized from the RTL of commit 464e9c0 with the synthesis script and
+constraints of commit db3ebf3, in the clean rebuild
 that preceded the top's second whole sign-off run. The synthesis inputs have
 not changed since. Scan flops are swapped in after the floorplan and chained
 after global placement, so scan adds no cells to these counts.

@@ -7,14 +7,30 @@ description. It is written from those documents, not from the RTL. Every run
 starts with the resets at their minimum lengths, prints one line per phase,
 and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
-This page describes the bench of release 1.1, which ``rtl/`` and ``tb/``
-hold. Release 1.1 added the checks of the loss count and the ``ID`` revision
-(see below) to the ``history`` run and kept ``0x000A`` out of the unmapped
-addresses of ``registers``. The three bench files and the case data under
-``tests/cases`` are locked: the sign-off command's lock check compares them
-with the locked copies, so they are not edited, and a weakness found in them
-is listed under Checks not made. The RTL and bench of release 1.0 stand at
-its commit dbedb75.
+This page describes the bench of release 1.3. The bench under ``tb/`` is the
+locked bench of releases 1.1 and 1.2, and the RTL under ``rtl/`` is that of
+release 1.2. The release 1.3 RTL and bench are ``rtl/`` and ``tb/`` with
+the patch ``eco/release_1_3.patch`` applied. ``make source-1_3`` writes that
+copy into ``build/release_1_3/src`` and fails when the patch does not apply
+exactly, and ``designs/mindoro_eq_1_3.json`` names the files of the copy. The three
+bench files and the case data under ``tests/cases`` are locked. The sign-off
+command's lock check compares them with the locked copies, so they are not
+edited, and a weakness found in them is listed under Checks not made. The
+RTL and bench of release 1.0 stand at its commit dbedb75.
+
+Release 1.1 added the checks of the loss count and the ``ID`` revision (see
+below) to the ``history`` run and kept ``0x000A`` out of the unmapped
+addresses of ``registers``. The bench part of the release 1.3 patch changes
+exactly two expectations of the locked bench:
+
+- The read-back of ``CONTROL`` after a write is masked with ``0xF`` instead
+  of ``0x7``, in ``registers`` and wherever the configuration is read back.
+- ``ID`` is expected with revision 2 instead of 1.
+
+It adds the checks of ``keep_snapshots`` (see below) to ``history``,
+``resets`` and ``reset_lengths``, and lets the bench model follow the bit.
+In ``resets`` the programmed ``CONTROL`` is ``0x8`` (``keep_snapshots``)
+where it was 0. Every other check stays as it is.
 
 The top-level bench is made of two files, and a third holds a small bench of
 the slice alone:
@@ -26,9 +42,10 @@ the slice alone:
      - contents
    * - ``tb/eq_tb_pkg.sv``
      - a bit-exact model of the equalizer at block level (FIR, CMA trits, tap
-       update with the loop latency, X first, lock detector and loss count,
-       fourth power, both CORDICs, derotation) and a tracker that follows the
-       hypotheses that still match the symbols at the ports
+       update with the loop latency, X first, lock detector, loss count,
+       ``keep_snapshots``, fourth power, both CORDICs, derotation) and a
+       tracker that follows the hypotheses that still match the symbols at
+       the ports
    * - ``tb/mindoro_eq_tb.sv``
      - clocks, pin drivers, port monitors, the configuration packet driver
        and the twelve runs
@@ -128,6 +145,48 @@ not zero when the clear acts. The bursts move by one word, which is one
 over 64 shifts ends on two neighbouring shifts with different outcomes, and
 the later one put the write in the cycle of the second loss.
 
+keep_snapshots
+~~~~~~~~~~~~~~
+
+The bench model leaves the history running at a loss while its copy of
+``keep_snapshots`` is set. The bench writes that copy into every hypothesis
+only where no loss is pending, and after each trial below from the
+``STATUS`` it reads.
+
+A ``CONTROL`` write and a ``COMMAND`` write made at the same ``cfg_clk``
+edge cross the same synchronizers and land in the same ``dsp_clk`` cycle.
+A ``COMMAND`` bit acts in the cycle after the landing, which is the first
+cycle that uses the new ``CONTROL`` copy. The clearing sweep ends on the
+shift that puts the loss into the cycle in which ``release_history`` acts,
+and on the shift before it, which puts the loss into the landing cycle. The
+bench then runs four trials with the words still flowing. Each has one burst
+where a clearing trial has its second burst, and a ``CONTROL`` write at the
+edge of that trial's ``COMMAND`` write. The history is released and
+``keep_snapshots`` holds its old value before each trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write
+     - loss in the landing cycle
+     - loss one cycle later
+   * - sets ``keep_snapshots``
+     - history frozen
+     - history running
+   * - clears ``keep_snapshots``
+     - history running
+     - history frozen
+
+A loss during the replay after ``dsp_rst_n`` is made with the configuration
+of the loss count (adaptation frozen, ``RADIUS`` 0, X first) and
+``keep_snapshots`` set. Zero samples flow through the reset, and one burst
+starts 400 words after the release. The lock detector can lock only once
+the replayed ``RADIUS`` of 0 has landed, so the loss falls after ``CONTROL``,
+the first item of the replay. The run requires the burst to end at least 60
+words before ``cfg_in_ready`` rises, and then ``LOCK_LOSSES`` to read 1,
+``history_frozen`` 0 and ``CONTROL`` the written value. In the sign-off
+bench run of release 1.3 the replay ended 364 words after the burst.
+
 Clocks
 ~~~~~~
 
@@ -186,6 +245,9 @@ Runs
        traffic (the windows of the load cycle restart adaptation), loaded with
        no window in flight (the taps stay zero) and replayed through
        ``dsp_rst_n`` (they stay zero) before the centre spike is loaded again.
+       The programmed ``CONTROL`` sets ``keep_snapshots``, so the read-back
+       after ``cfg_rst_n`` and the replay after ``dsp_rst_n`` that follows it
+       must both carry the bit.
      - R4
    * - ``+test=reset_lengths``
      - the resets together, overlapping and each alone at their minimum
@@ -197,7 +259,10 @@ Runs
        reset, and after each kind of reset every configuration register is
        read back once more. The same follows for ``dsp_rst_n`` between the header and the
        data word of a write, and for a register read with each reset in each
-       cycle of its crossing.
+       cycle of its crossing. ``CONTROL`` is written with ``keep_snapshots``
+       before ``dsp_rst_n`` alone, so the replay after it, the read-back after
+       ``cfg_rst_n`` alone and the replays of the ``dsp_rst_n`` sweep must
+       keep the bit, and the resets together must clear it.
      - resets
    * - ``+test=xstart``
      - the resets at their minimum lengths from an unknown start (four-state).
@@ -235,7 +300,13 @@ Runs
        other four find it frozen), after a load in lock and an X first lock,
        after ``clear_status``, in each trial of the clearing sweep, after 258
        losses (255), after ``cfg_rst_n`` (kept) and after ``dsp_rst_n``
-       (zero).
+       (zero). ``keep_snapshots`` (see above): a loss on zero samples with
+       adaptation running leaves ``history_frozen`` clear, ``LOCK_LOSSES``
+       counts it, and the pointer moves by the snapshots due. Set while the
+       history is frozen, it leaves the history frozen until
+       ``release_history``, and three more losses then only count. It is
+       set and cleared in the landing cycle of a loss and one cycle before
+       it, and a loss during the replay after ``dsp_rst_n`` sees it restored.
      - history collisions, E1, E3
    * - ``+test=fifo``
      - ``fifo_underflow`` after 12 cycles without ``adc_valid``, with the
@@ -261,8 +332,9 @@ Runs
        first word at the latency of before.
      - resets
    * - ``+test=registers``
-     - the reset value of every register, and the read-back of every
-       read-write register after writes of five patterns. Read-only (with
+     - the reset value of every register (``ID`` with revision 2), and the
+       read-back of every read-write register after writes of five patterns
+       (``CONTROL`` under the mask ``0xF``). Read-only (with
        ``LOCK_LOSSES``) and unmapped addresses, ``COMMAND`` reading zero,
        header bits 27:16 ignored and ``INIT_TAP`` acting only at
        ``load_taps``. Every kind of bad packet
@@ -276,7 +348,9 @@ Running the bench
 
 Verilator builds and runs it from the repository root, with the files of
 the design description ``designs/mindoro_eq.json`` (RTL, the simulation
-models in ``rtl/macros``, then the two bench files).
+models in ``rtl/macros``, then the two bench files). For release 1.3, run
+``make source-1_3`` first and take the files of
+``designs/mindoro_eq_1_3.json``.
 
 .. code-block:: sh
 
@@ -294,9 +368,13 @@ for all twelve runs, of which ``fifo_resets`` took 2.0 s. For release 1.1 the
 in the function check of the release 1.1 configuration (see Mutants and
 coverage), against 14.29 s and 13.38 s for the release 1.0 bench in two
 bench checks of the release 1.0 configuration, before and after the patch
-was written. The machine was shared, so the totals vary by about a second. Add
-``+trace_port`` to print every word on the configuration port, and
-``+verbose`` to print each hypothesis that a block rejects.
+was written. The machine was shared, so the totals vary by about a second.
+In the function check of the release 1.3 configuration (see Mutants and
+coverage) the twelve runs took 19.35 s, with ``history`` at 2.49 s,
+``reset_lengths`` at 4.01 s and ``converge`` at 3.92 s, on a machine shared
+with other work. Add ``+trace_port`` to print every word on the
+configuration port, and ``+verbose`` to print each hypothesis that a block
+rejects.
 
 Slice bench
 ~~~~~~~~~~~
@@ -469,6 +547,81 @@ The one branch that no run reaches is the wake's own test of
 cycles of a wake. A second ``CONTROL`` write lands only after a whole
 request and acknowledge handshake, which takes longer than the wake.
 
+For release 1.3, ``signoff run signoff/mindoro_eq_1_3.toml --only
+lock,design,bench,mutants,coverage -j 4``, on the copy that ``make
+source-1_3`` had written, passed its five checks in 11 min 17 s: 27 of 30
+mutants over all modules (two more proved equivalent), 20 of 20 in control
+logic (one more proved equivalent), 99.6% of lines (849 of 852) and 99.7% of
+branches (335 of 336). The survivors are the three of release 1.0 given
+above, the uncovered branch is the one given above, and every new line is
+covered. One mutant of the draw fell on a changed line, a constant bit of
+the ``CONTROL`` address in the ``cfg_clk`` write, and ``fifo_resets`` caught
+it. Fourteen mutants of the new logic were therefore made by hand in copies
+of the release 1.3 RTL and run with all twelve runs in the four-state
+simulator. Each was caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - runs that fail, and the first failing check
+   * - the history ignores ``keep_snapshots``
+     - ``history``: after a loss with ``keep_snapshots``
+   * - the history freezes only with ``keep_snapshots`` set
+     - ``history``: after the first loss of lock
+   * - ``keep_snapshots`` releases a frozen history
+     - ``history``: ``keep_snapshots`` set while frozen
+   * - the ``dsp_clk`` copy never written, or written from bit 2
+     - ``history``, ``registers``, ``resets`` (and ``reset_lengths`` for the
+       first)
+   * - no reset of the ``dsp_clk`` copy
+     - ``registers``, ``reset_lengths`` and ``xstart`` (unknown read of
+       ``CONTROL``); from a start at zero, ``reset_lengths`` after the
+       resets together
+   * - the ``dsp_clk`` copy reset to 1
+     - ``registers``, ``reset_lengths``, ``xstart``: reset value of
+       ``CONTROL``
+   * - the ``cfg_clk`` write keeps bits 2:0 only
+     - ``history`` (loss during the replay), ``reset_lengths``
+   * - the read-back after ``cfg_rst_n`` keeps bits 2:0 only
+     - ``resets`` and ``reset_lengths``: ``CONTROL`` after the next
+       ``dsp_rst_n``
+   * - the replay sends bits 2:0 only
+     - ``history`` (loss during the replay), ``resets``, ``reset_lengths``
+   * - the read of ``CONTROL`` without bit 3
+     - ``history``, ``registers``, ``resets``, ``reset_lengths``
+   * - revision 1 in ``ID``
+     - ``history`` and ``registers``
+   * - the new value used in the landing cycle
+     - ``history``: set in the cycle of a loss
+   * - the old value used one cycle longer
+     - ``history``: set the cycle before a loss
+
+Two of them went through the sign-off command's bench check as well, each
+in a scratch design description with the mutated RTL and the release 1.3
+bench. The new value in the landing cycle failed ``history`` alone, and the
+read-back of bits 2:0 failed ``resets`` and ``reset_lengths``.
+
+Two more draws of the mutant check alone (``--only mutants``) with
+``--seed 2`` and ``--seed 3`` passed both bars: 29 and 28 of 30 over all
+modules, 19 and 18 of 20 in control logic. The second put one mutant on a
+new line, the history's freeze condition stuck at 0, which ``history``
+caught, and the first none. Their survivors all lie in logic that release
+1.3 leaves as it is, and no test was added for them:
+
+- ``eq_clock_mux``, the test clock input of the ``adc_clk`` mux stuck at 0
+  (seed 2).
+- ``eq_sample_fifo``, the read enable of FIFO bank 0 stuck at 1 as the
+  condition of the read pointer update (seed 2, control).
+- ``eq_lock_detect``, bit 8 of ``LOCK_THRESHOLD`` stuck at 0 in the X
+  metric's compare (seed 3).
+- ``eq_window_builder``, one bit of the column data inverted, the survivor
+  of release 1.0 given above in another bit (seed 3).
+- ``eq_config``, ``cfg_rst`` stuck at 0 as the reset condition of the held
+  request data (seed 3, control).
+- ``eq_tap_update``, the reset value of ``sum_valid`` inverted (seed 3,
+  control).
+
 Release 1.1 bench on the release 1.0 RTL
 ----------------------------------------
 
@@ -490,6 +643,37 @@ in two runs and passed the other ten:
 
 At the same commit, ``signoff run signoff/mindoro_eq.toml --only
 design,bench`` passed both checks on the release 1.0 RTL and bench.
+
+Release 1.3 bench on the release 1.2 RTL
+----------------------------------------
+
+The release 1.3 bench must fail on the release 1.2 RTL. A scratch design
+description with the files of ``rtl/`` and the release 1.3 bench, run
+through the sign-off command's bench check (``--only design,bench``), failed
+in four runs and passed the other eight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first failure
+   * - ``resets``
+     - ``after cfg_rst_n alone: register 0001 reads 00000000, expected
+       00000008``
+   * - ``reset_lengths``
+     - ``after dsp_rst_n alone: register 0001 reads 00000004, expected
+       0000000c``
+   * - ``history``
+     - ``after a loss with keep_snapshots: STATUS 00000014, expected
+       00000000 under mask 00000004``
+   * - ``registers``
+     - ``ID: register 0000 reads 4d510105, expected 4d510205``
+
+The other way round, the locked bench under ``tb/`` was run on the release
+1.3 RTL in the four-state simulator before the new checks were written. Ten
+runs passed, and ``history`` and ``registers`` failed on the revision in
+``ID``. With only the two changed expectations applied to the bench, all
+twelve passed.
 
 Checks not made
 ---------------
@@ -533,3 +717,20 @@ Checks not made
   at each loss.
 - The loss count is checked in ``history`` alone. The other runs read it only
   as a read-only register at reset in ``registers``.
+- The landing cycle of a ``CONTROL`` write does not show at the ports. The
+  ``keep_snapshots`` trials pin the first cycle that uses the new value to
+  the cycle in which a ``COMMAND`` bit written at the same edge acts, as the
+  clearing sweep finds it. A design that moved both by the same number of
+  cycles would pass.
+- A loss of lock and ``release_history`` in the same cycle with
+  ``keep_snapshots`` set (the history is released) is not made.
+- A read of ``CONTROL`` returns the ``dsp_clk`` copy, so the ``cfg_clk``
+  register that the read-back after ``cfg_rst_n`` fills is seen only through
+  the replay after a later ``dsp_rst_n``.
+- After a loss with ``keep_snapshots`` set, the run counts the entries that
+  the pointer moves by but does not compare them with the model's
+  snapshots. The samples are zero there, so the taps do not change and
+  such a compare would tell little.
+- The loss during the replay is made only with ``keep_snapshots`` set. A
+  loss before ``CONTROL`` lands cannot be made, since the lock detector
+  starts out of lock.
