@@ -196,6 +196,9 @@ readback-damaged: handoff-eq_slice
 # Top level
 -include flow/mindoro_eq/rules.mk
 
+# Release 1.3, a metal-only ECO on the routed top of release 1.2
+include flow/mindoro_eq/eco_1_3.mk
+
 # Continuous integration
 # The model's self-test, the function checks of both levels with coverage,
 # the slice through placement with its checks, equivalence and early sign-off, and the top's
@@ -220,17 +223,19 @@ CI_TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DI
 CI_TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 # Sign-off
-# Every level from its sources to GDS and views, the sign-off command on each, then the
-# project's own target checks and the read-back of the hand-off views, the top's shift
-# views among them. The top's rules give handoff-mindoro_eq.
+# The slice and the release 1.2 top from their sources to GDS and views, the release 1.3
+# ECO on that top (which must be release 1.2's routed DEF), the sign-off command on the
+# slice and on the release 1.3 top, then the project's own target checks and the
+# read-back of the hand-off views, the top's shift views among them.
 # SIGNOFF_OPTIONS may add, for example, --release, --record or -j 8.
 SIGNOFF_OPTIONS ?=
 .PHONY: signoff
-signoff: handoff-eq_slice handoff-mindoro_eq
+signoff: handoff-eq_slice handoff-mindoro_eq_1_3 synth-mindoro_eq_1_3 masks-mindoro_eq_1_3
 	signoff run signoff/eq_slice.toml $(SIGNOFF_OPTIONS)
-	signoff run signoff/mindoro_eq.toml $(SIGNOFF_OPTIONS)
-	$(MAKE) checks
-	$(MAKE) readback-eq_slice readback-mindoro_eq readback-shift-mindoro_eq
+	signoff run signoff/mindoro_eq_1_3.toml $(SIGNOFF_OPTIONS)
+	$(MAKE) checks-1_3 check-pins-1_3 spare-inventory-1_3
+	$(MAKE) readback-eq_slice TOP_RESULTS=$(ECO_1_3)
+	$(MAKE) readback-mindoro_eq_1_3 readback-shift-mindoro_eq_1_3
 
 .PHONY: clean-%
 clean-%:

@@ -310,3 +310,106 @@ before work began. Rows G1 to G5 are its findings.
        ``SI``, ``SE`` and ``CLK`` are all on a tie net
      - the scan check on the layout, and its failure on an unchained
        functional flop
+
+Release 1.3
+-----------
+
+The plan of release 1.3, a metal-only ECO on the routed top of release 1.2
+that adds ``CONTROL.keep_snapshots`` and revision 2 in ``ID`` from the spare
+cells, was reviewed against the requirements and the release 1.2 layout
+before work began. Rows H1 to H5 are its findings. Rows I1 to I5 were found
+while the ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - H1
+     - The revision is a constant, so no net carries it, and its bits must be
+       folded into the read response, on the ``cfg_clk`` to ``dsp_clk``
+       response path that was the top's worst in release 1.1. The spares
+       are RVT x1 and cannot be resized, so a term placed on a critical
+       endpoint could miss setup with no metal-only repair.
+     - serious
+     - the 1.2 setup slack of every endpoint that takes a term was read
+       first on sign-off's extraction; ``ID[8]`` and ``ID[9]`` take their
+       terms on the read value (249 ps of slack), and the ``CONTROL`` bit 3
+       term, whose endpoint had 60 ps, gates an input of the read
+       multiplexer with 449 ps of slack instead of the endpoint itself
+     - the setup table of ``runs/release_1_3.rst``, and the release 1.3
+       sign-off
+   * - H2
+     - Flow fixes made for the review findings would change the rebuilt
+       release 1.2 top, and the ECO would then start from a layout that was
+       never signed off.
+     - serious
+     - the ECO stops unless the rebuilt routed DEF has release 1.2's
+       sha256; fixes in the flow are written down for the next rebuild, and
+       only the project's check scripts change now
+     - ``make start-mindoro_eq_1_3``, run by ``make signoff``
+   * - H3
+     - A figure held from release 1.2 could be judged against two bars (its
+       limit and its 1.2 value), so a small loss would read as a failure or
+       be argued away.
+     - minor
+     - each figure has one bar, its limit; the record gives 1.2 beside 1.3
+       and explains every setup or hold figure that loses more than 2 ps
+     - ``runs/release_1_3.rst``
+   * - H4
+     - A patched bench that changed more than the two expectations that the
+       new function changes could hide a regression behind the change.
+     - serious
+     - the patch changes exactly the ``CONTROL`` mask (0x7 to 0xF) and the
+       ``ID`` revision (1 to 2) among the locked checks, and only adds cases
+     - the patch under ``eco/`` (Mindoro-EQ verification, Release 1.3
+       bench)
+   * - H5
+     - The kit's scan flop has only an inverting output, so a spare flop
+       stitched into a chain flips the chain's polarity, and the hand-off's
+       patterns would shift inverted data.
+     - serious
+     - each new hop carries a spare inverter, which keeps the polarity and
+       adds hold delay; the hand-off follows the scan check's trace
+     - the scan check of ``make checks`` on the release 1.3 netlist
+   * - I1
+     - Three of the base nets that the first plan tapped (the ``dsp_clk``
+       and ``cfg_clk`` resets and ``cfg_in_data[3]``) had wires on M6. A
+       rerouted net that keeps to M5 loses them, so M6 and V5 would change.
+     - serious
+     - the same signals are taken from nets routed at most on M4 (another
+       buffer of the reset tree, the input buffer's first stage), and
+       ``[frozen]`` holds M6 to M9 and V5 to V8
+     - the frozen check of the release 1.3 sign-off
+   * - I2
+     - A spare tie-high cell whose output was open in release 1.2 counts as
+       an added cell once wired, though it neither moved nor changed.
+     - minor
+     - the OR term of ``ID[9]`` uses the spare OA22 with its inputs paired,
+       so no tie cell is used and the count of added cells is 0
+     - the goals of the release 1.3 sign-off
+   * - I3
+     - The old wire of a net that lost a pin covered the pin that now
+       belongs to another net, and the router found no access to it.
+     - serious
+     - every changed net is unrouted before the router runs
+     - the route stage of the ECO
+   * - I4
+     - The timer of the place-and-route tool took two inputs of a gate that
+       carry one signal as switching together, so flat timing read a chain
+       of full adders 68 ps slower than sign-off does.
+     - serious
+     - the flat check takes timer settings from ``tools/`` that turn the
+       model off; the flow keeps it until the next rebuild (H2)
+     - ``runs/release_1_2.rst``, findings on the release 1.2 build
+   * - I5
+     - Flat timing took the port budgets' reference register from a mean
+       that included the slices' registers, so the inputs under
+       ``scan_clk`` launched 23.7 ps early at FF.
+     - serious
+     - the reference is picked from the top's own registers
+     - ``runs/release_1_2.rst``, findings on the release 1.2 build

@@ -18,7 +18,7 @@ def shape_text(shape):
     raise ValueError(f"unexpected shape {shape}")
 
 
-def layer_digests(path):
+def layer_digests(path, vias_by_layer=False):
     layout = db.Layout()
     layout.read(path)
     cells = sorted(layout.each_cell(), key=lambda cell: cell.name)
@@ -42,15 +42,41 @@ def layer_digests(path):
             digests[name] = (count, digest.hexdigest())
 
     # Hash the hierarchy: every cell's placements of other cells
+    # With vias_by_layer, a placement of a via cell (VIA_*, no cells inside) counts on
+    # each layer that the via draws, so that a changed via shows as a change of its
+    # metal and cut layers, and the instances hold only the other cells.
+    via_layers = {}
+    if vias_by_layer:
+        for cell in cells:
+            if cell.name.startswith("VIA_") and cell.child_cells() == 0:
+                via_layers[cell.cell_index()] = sorted(
+                    f"{layout.get_info(index).layer}/{layout.get_info(index).datatype}"
+                    for index in layout.layer_indexes() if not cell.shapes(index).is_empty())
+    via_records = {}
     digest = hashlib.sha256()
     count = 0
     for cell in cells:
-        placements = sorted(f"{layout.cell(inst.cell_index).name} {inst.cplx_trans} {inst.size()}"
-                            for inst in cell.each_inst())
+        placements = []
+        for inst in cell.each_inst():
+            text = f"{layout.cell(inst.cell_index).name} {inst.cplx_trans} {inst.size()}"
+            if inst.cell_index in via_layers:
+                for name in via_layers[inst.cell_index]:
+                    via_records.setdefault(name, {}).setdefault(cell.name, []).append(text)
+            else:
+                placements.append(text)
+        placements.sort()
         digest.update(f"cell {cell.name}\n".encode())
         digest.update("\n".join(placements).encode())
         count += len(placements)
     digests["instances"] = (count, digest.hexdigest())
+    for name, by_cell in via_records.items():
+        layer_digest = hashlib.sha256(digests[name][1].encode() if name in digests else b"")
+        layer_count = digests[name][0] if name in digests else 0
+        for cell_name in sorted(by_cell):
+            layer_digest.update(f"vias in {cell_name}\n".encode())
+            layer_digest.update("\n".join(sorted(by_cell[cell_name])).encode())
+            layer_count += len(by_cell[cell_name])
+        digests[name] = (layer_count, layer_digest.hexdigest())
     return digests
 
 
@@ -74,10 +100,13 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("--reference", help="table of an earlier run to compare with")
     parser.add_argument("--label", default="", help="name of the reference's section to compare with")
+    parser.add_argument("--allowed", default="", help="layers that may differ, as 'number/type' with spaces between")
+    parser.add_argument("--vias-by-layer", action="store_true",
+                        help="count each via placement on the layers that the via draws")
     args = parser.parse_args()
 
     try:
-        digests = layer_digests(args.gds)
+        digests = layer_digests(args.gds, args.vias_by_layer)
     except Exception as error:
         print(f"gds_layers: {error}")
         return 1
@@ -92,7 +121,9 @@ def main():
     except Exception as error:
         print(f"gds_layers: {error}")
         return 1
+    allowed = set(args.allowed.split())
     differ = 0
+    barred = 0
     for name in sorted(set(reference) | set(digests)):
         ours = digests.get(name)
         theirs = reference.get(name)
@@ -100,9 +131,15 @@ def main():
             print(f"same    {name}: {ours[0]} shapes")
         else:
             differ += 1
+            if name not in allowed:
+                barred += 1
             print(f"differs {name}: {ours[0] if ours else 'missing'} shapes against "
-                  f"{theirs[0] if theirs else 'missing'} in the reference")
+                  f"{theirs[0] if theirs else 'missing'} in the reference"
+                  f"{'' if name in allowed or not allowed else ', not an allowed layer'}")
     print(f"{len(digests)} layers read, {differ} differ")
+    if allowed:
+        print(f"{barred} of them outside the allowed layers")
+        return 1 if barred else 0
     return 1 if differ else 0
 
 

@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF of the level")
     parser.add_argument("--level", required=True, help="name of the level in the inventory")
     parser.add_argument("--out", help="inventory file (TSV); standard output if left out")
+    parser.add_argument("--used", help="list of the spare cells that a change has taken, a name a line")
     args = parser.parse_args()
 
     # Read the spare cells
@@ -82,8 +83,20 @@ def main():
         if loose:
             faults.append(f"spare_{region}_{number}: not FIXED: {', '.join(loose)}")
 
+    # Read the cells that a change has taken
+    used = set()
+    if args.used:
+        try:
+            used = {line.strip() for line in Path(args.used).read_text().splitlines() if line.strip()}
+        except OSError as error:
+            print(f"spare_inventory: {error}", file=sys.stderr)
+            return 1
+        unknown = sorted(used - {name for name, *_ in spares})
+        if unknown:
+            faults.append(f"used cells that are no spare cells: {', '.join(unknown)}")
+
     # Write the table
-    lines = ["level\tinstance\tcell\tregion\tgroup\tx_um\ty_um\torientation"]
+    lines = ["level\tinstance\tcell\tregion\tgroup\tx_um\ty_um\torientation\tstate"]
     def order(item):
         region, number, kind = SPARE.match(item[0]).groups()
         return region, int(number), kind
@@ -91,7 +104,8 @@ def main():
     for name, cell, status, x, y, orient in sorted(spares, key=order):
         region, number, _ = SPARE.match(name).groups()
         where = f"{int(x) / units:.3f}\t{int(y) / units:.3f}\t{orient}" if status else "\t\tunplaced"
-        lines.append(f"{args.level}\t{name}\t{cell}\t{region}\t{number}\t{where}")
+        state = "used" if name in used else "free"
+        lines.append(f"{args.level}\t{name}\t{cell}\t{region}\t{number}\t{where}\t{state}")
     text = "\n".join(lines) + "\n"
     if args.out:
         Path(args.out).write_text(text)
@@ -105,6 +119,13 @@ def main():
     print(f"spare_inventory: {args.level}: {len(groups)} groups ({summary}), {len(spares)} cells", file=sys.stderr)
     for cell, count in sorted(cells.items()):
         print(f"spare_inventory:   {count} {cell}", file=sys.stderr)
+    if args.used:
+        for region in sorted(regions):
+            free = Counter(cell for name, cell, *_ in spares
+                           if SPARE.match(name).group(1) == region and name not in used)
+            taken = sum(1 for name, *_ in spares if SPARE.match(name).group(1) == region and name in used)
+            print(f"spare_inventory:   {region}: {taken} used, free "
+                  + ", ".join(f"{count} {cell}" for cell, count in sorted(free.items())), file=sys.stderr)
     for fault in faults:
         print(f"spare_inventory: {fault}", file=sys.stderr)
     return 1 if faults else 0

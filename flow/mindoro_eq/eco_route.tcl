@@ -31,6 +31,19 @@ foreach name [split [read $handle] "\n"] {
 close $handle
 puts "eco_route: [dict size $changed] changed nets"
 
+# Unroute the changed nets
+# A changed net's old wire can cover a pin that now belongs to another net, and
+# the router then finds no access to that pin.
+set unrouted 0
+dict for {name flag} $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+    }
+}
+puts "eco_route: $unrouted changed nets unrouted"
+
 # Check the placement
 # The check runs before the held wires turn special, since it takes special
 # shapes on M1 and M2 for blockages over the cells.
@@ -73,10 +86,18 @@ foreach net [$block getNets] {
 puts "eco_route: $held nets held, $boxes wire shapes made special"
 
 # Route the changed nets
+# ECO_TOP_LAYER bounds the changed nets, clock nets included, so that a metal-only
+# change recuts only the masks up to that layer.
 set cells [llength [$block getInsts]]
-set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info exists ::env(ECO_TOP_LAYER)] && $::env(ECO_TOP_LAYER) ne ""} {
+    set top_layer $::env(ECO_TOP_LAYER)
+    set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+} else {
+    set top_layer M7
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
 global_route -congestion_report_file $results/reports/eco_route.congestion.rpt
-detailed_route -output_drc $results/reports/eco_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+detailed_route -output_drc $results/reports/eco_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
 set violations [detailed_route_num_drvs]
 puts "eco_route: $violations routing violations"
 check_antennas
