@@ -163,9 +163,12 @@ PICTURE_LAYERS_mindoro_eq = 40:4060d0 60:d03030 70:2ca02c 90:d8d8d8
 PICTURE_LAYERS_eq_slice = 40:4060d0 60:d03030 70:2ca02c
 PICTURE_WIDTH_mindoro_eq = 960
 PICTURE_WIDTH_eq_slice = 360
+# The top is drawn from the release 1.3 ECO's stream.
+PICTURE_GDS_eq_slice = $(BUILD)/eq_slice/final.gds
+PICTURE_GDS_mindoro_eq = $(BUILD)/mindoro_eq_1_3/final.gds
 .PHONY: pictures
-pictures: gds-eq_slice gds-mindoro_eq
-	$(foreach level,eq_slice mindoro_eq,klayout -zz -r scripts/picture.py -rd gds=$(BUILD)/$(level)/final.gds \
+pictures: gds-eq_slice gds-mindoro_eq_1_3
+	$(foreach level,eq_slice mindoro_eq,klayout -zz -r scripts/picture.py -rd gds=$(PICTURE_GDS_$(level)) \
 	    -rd out=runs/$(level).png -rd width=$(PICTURE_WIDTH_$(level)) -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	    -rd layers="$(PICTURE_LAYERS_$(level))" &&) true
 
