@@ -9,14 +9,23 @@ macros. It runs at 1.0 GHz on ``dsp_clk``. Ports and registers are in the
 Mindoro-EQ interface description, and the arithmetic, clocks and resets in the
 Mindoro-EQ specification.
 
-Release 1.2 is the current layout. It rebuilds both levels from RTL with the
-release 1.1 function, so software sees no change (``ID`` keeps revision 1),
-and keeps the outline, pins, pin order, pin layers and supply feed of release
-1.1 at both levels (``make check-pins``). Its layout code is commit 2c43826,
-and ``make signoff`` from a clean clone into an empty build folder gave
-SIGNOFF PASS at both levels, then ``--release`` at both (runs/release_1_2.rst).
-Figures below are those of release 1.2 unless a table says otherwise; the
-budgets, clocks and supply feed are those of release 1.1.
+Release 1.3 is the current layout. It changes the routed top of release 1.2
+in metal alone: ``CONTROL`` gains bit 3, ``keep_snapshots``, and ``ID[15:8]``
+reads revision 2 (Mindoro-EQ specification, Registers). Every cell of the top
+stays where release 1.2 placed it, the change is made from 19 of its spare
+cells, and only M1 to M5 and the vias V1 to V4 differ from release 1.2 (see
+Release 1.3 masks). The slice is release 1.2's, its GDS equal layer by layer.
+The outline, pins, pin order, pin layers, budgets, clocks and supply feed of
+both levels are those of release 1.2, which kept release 1.1's. Its layout
+code is commit 5e72b6e, and ``make signoff`` from a clean clone into an empty
+build folder rebuilt the release 1.2 top byte for byte, built the ECO on it
+and gave SIGNOFF PASS for the slice and the release 1.3 top, then
+``--release`` at both (runs/release_1_3.rst). Figures below are those of
+release 1.3 unless a table says otherwise.
+
+Release 1.2 rebuilt both levels from RTL with the release 1.1 function
+(``ID`` revision 1), recovered hold buffers, area and power, and put in the
+spare cells. Its layout code is commit 2c43826 (runs/release_1_2.rst).
 
 Release 1.1 adds the ``LOCK_LOSSES`` register and the revision in ``ID`` to
 the top by a functional ECO on the routed top of release 1.0; the slice is
@@ -34,16 +43,19 @@ only.
 Hand-off views
 --------------
 
-``make handoff-eq_slice`` and ``make handoff-mindoro_eq`` build the views
-from a clean checkout into the build folder. Nothing under ``build/`` is
-committed. Build the slice first, because the top reads the slice's abstract,
-timing views and stream, and its stages stop on a missing input. ``make
-signoff`` builds them in that order. The sources now hold the release 1.1
-function, so these targets build the next layout release. The released
+``make handoff-eq_slice`` and ``make handoff-mindoro_eq_1_3`` build the views
+of release 1.3 from a clean checkout into the build folder. Nothing under
+``build/`` is committed. Build the slice first, because the top reads the
+slice's abstract, timing views and stream, and its stages stop on a missing
+input. ``make signoff`` builds them in that order. The release 1.3 top's views
+have the names of the table below under ``build/mindoro_eq_1_3/``, with its
+netlist in ``final.v``, and its shift views come from ``make
+views-shift-mindoro_eq_1_3``. The names under ``build/mindoro_eq/`` are those
+of the release 1.2 top, which the ECO starts from. The earlier released
 layouts come from ``make releases``, which runs the commits of releases 1.0
-and 1.1 into ``build/releases/build/``: release 1.0's views have the names of
-the table there, and release 1.1's top views the same names under
-``mindoro_eq_1_1/``, with its netlist in ``eco.v``.
+and 1.1 into ``build/releases/build/`` (release 1.1's top under
+``mindoro_eq_1_1/``, with its netlist in ``eco.v``) and the commit of release
+1.2 into ``build/releases/build_1_2/``.
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +583,7 @@ Take them again from any later netlist before you generate patterns.
    * - 8, 9
      - ``dsp_clk``
      - the top's ``dsp_clk`` registers
-     - 3,392 each
+     - 3,396 and 3,397
      - same
    * - 10
      - ``adc_clk``
@@ -581,11 +593,15 @@ Take them again from any later netlist before you generate patterns.
    * - 11
      - ``cfg_clk``
      - the top's ``cfg_clk`` registers
-     - 631
+     - 632
      - inverted
 
-Every one of the 30,204 flops is on a chain. The longest chain takes 3,392
-shift cycles, 33.9 us at 100 MHz.
+Every functional flop is on a chain, 30,214 in all; the other 275 are tied
+spare flops. The longest chain takes 3,397 shift cycles, 34.0 us at 100 MHz.
+Release 1.3 put its two new registers, spare flops, on chains 9 and 11, each
+behind a spare inverter that keeps the chain's polarity; the lengths and
+polarities above are those that the scan check traced on the release 1.3
+netlist.
 
 Spare cells
 ~~~~~~~~~~~
@@ -600,6 +616,90 @@ on no chain (Mindoro-EQ specification, Modes). ``make spare-inventory``
 writes the list that such a fix starts from: instance, cell, region, group,
 location and orientation of every spare cell, as ``spares.tsv`` beside each
 level's last DEF. A fix in a slice changes all eight copies alike.
+
+Release 1.3 took 19 cells of four top groups, and two of its spare flops are
+now on chains 9 and 11. ``make spare-inventory-1_3`` lists every spare cell of
+the release 1.3 top as used or free. What is left for the next fix:
+
+.. list-table:: Spare cells of the release 1.3 top
+   :header-rows: 1
+
+   * - region
+     - groups
+     - used
+     - free
+   * - ``update``
+     - 14
+     - 14 (groups 5, 11 and 12)
+     - 12 flops, 13 AO22, 12 OA22, 26 NAND2, 25 NOR2, 24 INV, 28 BUFx2
+   * - ``config``
+     - 5
+     - 5 (group 2)
+     - 5 flops, 4 AO22, 4 OA22, 8 NAND2, 9 NOR2, 10 INV, 10 BUFx2
+   * - ``carrier``
+     - 10
+     - none
+     - 10 flops, 10 AO22, 10 OA22, 20 NAND2, 20 NOR2, 20 INV, 20 BUFx2
+   * - ``ingress``
+     - 5
+     - none
+     - 5 flops, 5 AO22, 5 OA22, 10 NAND2, 10 NOR2, 10 INV, 10 BUFx2
+   * - ``history``
+     - 3
+     - none
+     - 3 flops, 3 AO22, 3 OA22, 6 NAND2, 6 NOR2, 6 INV, 6 BUFx2
+
+Every group also keeps its tie-low and tie-high cell; the tie-low cells of the
+four groups still tie their unused cells. The slice's 30 groups are all free.
+
+Release 1.3 masks
+-----------------
+
+Release 1.3 needs new masks for M1 to M5 and the vias V1 to V4, and no
+others. ``make masks-mindoro_eq_1_3`` compares the GDS of the release 1.3 top
+with that of the rebuilt release 1.2 top layer by layer, each via placement
+counted on the layers that the via draws, and fails on any other layer or on a
+moved cell. M1 changes only where the vias of the rerouted nets land on the
+cells' pins. The front-end layers, M6 to M9 and V5 to V8 are release 1.2's,
+and the slice's GDS is release 1.2's on every layer. The change rerouted 50
+nets with every other wire held.
+
+.. list-table:: Layers that differ from release 1.2 (``make masks-mindoro_eq_1_3``)
+   :header-rows: 1
+
+   * - layer
+     - GDS
+     - shapes, 1.2 and 1.3
+   * - M1
+     - 19/0
+     - 257,105 and 257,119
+   * - V1
+     - 21/0
+     - 289,963 and 289,977
+   * - M2
+     - 20/0
+     - 963,864 and 963,893
+   * - V2
+     - 25/0
+     - 389,771 and 389,802
+   * - M3
+     - 30/0
+     - 886,275 and 886,628
+   * - V3
+     - 35/0
+     - 174,879 and 175,071
+   * - M4
+     - 40/0
+     - 435,770 and 436,855
+   * - V4
+     - 45/0
+     - 142,969 and 143,451
+   * - M5
+     - 50/0
+     - 283,163 and 283,919
+
+The software-visible change is ``CONTROL`` bit 3 and revision 2 in ``ID``;
+every other register, port and pin is as in release 1.2.
 
 Supply
 ------
@@ -649,18 +749,19 @@ the testbench.
      - run
    * - block at full load (workload)
      - 237.6 mW, *estimate*
-     - top sign-off run of release 1.2 (237.63 mW; release 1.1 248.14 mW),
-       with each slice at its own run's 17.23 mW
+     - top sign-off run of release 1.3 (237.64 mW; release 1.2 237.63 mW,
+       release 1.1 248.14 mW), with each slice at its own run's 17.23 mW
    * - one slice at full load
      - 17.23 mW
-     - slice sign-off run of release 1.2 (release 1.1: 17.99 mW), on the
-       slice bench's workload
+     - slice sign-off run of release 1.3, the release 1.2 slice (release
+       1.1: 17.99 mW), on the slice bench's workload
    * - standard cells at full load
      - 168.420 mW, *estimate*
-     - ``make checks``, gated idle, on the release 1.2 layout (release 1.1:
-       179.867 mW and 13.203 mW)
+     - ``make checks-1_3``, gated idle, on the release 1.3 layout (release
+       1.2: 168.420 mW and 10.985 mW; release 1.1: 179.867 mW and
+       13.203 mW)
    * - standard cells at gated idle
-     - 10.985 mW, *estimate*
+     - 10.989 mW, *estimate*
      - as above
    * - gated idle against full load
      - 6.5% (limit 18%; release 1.1: 7.3%), *estimate*
@@ -682,12 +783,13 @@ the macros' typical-only views.
      - 1.0%
      - 0.065% (0.41 mV) on VDD and 0.063% (0.40 mV) on VSS (release 1.0 and
        1.1: 0.083% and 0.076%)
-     - slice sign-off run of release 1.2
+     - slice sign-off run of release 1.3 (the release 1.2 slice)
    * - ``mindoro_eq``
      - 2.0%
      - 1.64% (10.4 mV) on VDD and 1.62% (10.2 mV) on VSS, at FIFO macros 1
-       and 5, *estimate* (releases 1.0 and 1.1: 1.68% and 1.66%)
-     - top sign-off run of release 1.2
+       and 5, *estimate*, as in release 1.2 (releases 1.0 and 1.1: 1.68% and
+       1.66%)
+     - top sign-off run of release 1.3
 
 The top's drop analysis takes each SRAM at its Liberty power at the workload
 plus the specification's assumed figure, 3 mW for a ``fakeregfile_64x64`` and
@@ -705,15 +807,15 @@ Open items
      - run
    * - DRC of the top
      - the rule deck reads a sample of the die's windows in each run. On
-       release 1.0 it read 770 of the 1,334 windows over eleven draws, and
-       on release 1.1 539 over five, among them 107 of the 113 windows that
-       hold the ECO's cells and wires. Every window with a new cell was read;
-       six crossed only by rerouted wires were not. No draw found a marker
+       release 1.0 it read 770 of the 1,334 windows over eleven draws, on
+       release 1.1 539 over five, and on release 1.2, a new layout, 556 over
+       five. On release 1.3 the default draw and two seeds fixed in advance
+       read the windows that runs/release_1_3.rst, Rule deck, counts, among
+       them those that hold the ECO's cells and wires. No draw found a marker
        that stock blocks do not also show. A marker outside the windows read
-       would not have been seen. On release 1.2, a new layout, five draws
-       read 556 of the 1,334 windows, again with no such marker.
-     - top sign-off runs and ``--seed`` runs, runs/release_1_0.rst,
-       runs/release_1_1.rst and runs/release_1_2.rst
+       would not have been seen.
+     - top sign-off runs and ``--seed`` runs, runs/release_1_0.rst to
+       runs/release_1_3.rst
    * - DRC of the slice
      - on release 1.0 the rule deck read all 88 windows of the die over nine
        draws, and on release 1.2 76 of them over five draws; neither found a
