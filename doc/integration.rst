@@ -810,8 +810,8 @@ Open items
        release 1.0 it read 770 of the 1,334 windows over eleven draws, on
        release 1.1 539 over five, and on release 1.2, a new layout, 556 over
        five. On release 1.3 the default draw and two seeds fixed in advance
-       read the windows that runs/release_1_3.rst, Rule deck, counts, among
-       them those that hold the ECO's cells and wires. No draw found a marker
+       read 447, among them 35 of the 40 windows that hold the ECO's cells
+       and wires; the five unread ones hold only rerouted wiring. No draw found a marker
        that stock blocks do not also show. A marker outside the windows read
        would not have been seen.
      - top sign-off runs and ``--seed`` runs, runs/release_1_0.rst to

@@ -252,3 +252,16 @@ page give the cause and the outcome of each run that decided something.
      - 0
      - 0, 0 (76 of 88 and 556 of 1,334 windows over five draws)
      - 4,546.9, 7,003.5
+   * - `release 1.3 <release_1_3.rst>`_
+     - ``eq_slice``, ``mindoro_eq`` release 1.3
+     - 5e72b6e
+     - ``make signoff`` with ``--record`` from a clean clone into an empty
+       build folder: the release 1.2 top rebuilt byte for byte, the
+       metal-only ECO on it, SIGNOFF PASS for the slice and the 1.3 top;
+       ``--release`` SIGNOFF PASS at both
+     - +12.2, +28.4
+     - 0
+     - +7.4, +5.9 (FF, every mode)
+     - 0
+     - 0, 0 (447 of 1,334 top windows over three draws, 35 of the 40 ECO windows)
+     - 4,546.9, 7,003.5
