@@ -661,7 +661,7 @@ with that of the rebuilt release 1.2 top layer by layer, each via placement
 counted on the layers that the via draws, and fails on any other layer or on a
 moved cell. M1 changes only where the vias of the rerouted nets land on the
 cells' pins. The front-end layers, M6 to M9 and V5 to V8 are release 1.2's,
-and the slice's GDS is release 1.2's on every layer. The change rerouted 50
+and the slice's GDS is release 1.2's on every layer. The change rerouted 52
 nets with every other wire held.
 
 .. list-table:: Layers that differ from release 1.2 (``make masks-mindoro_eq_1_3``)
