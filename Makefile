@@ -19,7 +19,10 @@ all: handoff-eq_slice
 # Sources of a level, as its design description lists them
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))' 2>/dev/null)
 eq_slice_RTL ?= $(call design_files,eq_slice)
-mindoro_eq_RTL ?= $(call design_files,mindoro_eq)
+
+# The top's layout is synthesized from release 1.2's RTL (eco/rules.mk), on which
+# release 1.3 is a metal-only change. Continuous integration synthesizes rtl/ instead.
+mindoro_eq_RTL ?= $(patsubst rtl/%,$(RELEASE_1_2_SRC)/rtl/%,$(call design_files,mindoro_eq))
 
 # Run a stage only when its inputs changed
 # $(1) level, $(2) stage, $(3) input files, $(4) command. The digest covers the inputs'
@@ -203,7 +206,8 @@ readback-damaged: handoff-eq_slice
 include flow/mindoro_eq/eco_1_3.mk
 
 # Continuous integration
-# The model's self-test, the function checks of both levels with coverage,
+# The model's self-test, the function checks of both levels with coverage, the benches
+# at the 1.1 GHz grade's clocks,
 # the slice through placement with its checks, equivalence and early sign-off, and the top's
 # constraints on its netlist.
 .PHONY: ci
@@ -212,12 +216,14 @@ ci:
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/$$level.function || exit 1; \
 	done
-	$(MAKE) source-1_3
-	signoff run signoff/mindoro_eq_1_3.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/mindoro_eq_1_3.function
+	for level in $(LEVELS); do \
+	    signoff run signoff/$${level}_1g1.toml --only design,bench --out $(BUILD)/ci/$$level.bench_1g1 || exit 1; \
+	done
 	$(MAKE) check-eq_slice targets-eq_slice equiv-eq_slice
 	signoff run signoff/eq_slice.toml --early $(BUILD)/eq_slice/place.def --out $(BUILD)/ci/eq_slice.early
 	$(MAKE) check-xcheck
-	$(MAKE) BUILD=$(BUILD)/ci/blackbox synth-mindoro_eq mindoro_eq_MACRO_LIBS="$(CI_TOP_MACRO_LIBS)" mindoro_eq_MACRO_LEFS="$(CI_TOP_MACRO_LEFS)"
+	$(MAKE) BUILD=$(BUILD)/ci/blackbox synth-mindoro_eq mindoro_eq_RTL="$(call design_files,mindoro_eq)" \
+	    mindoro_eq_MACRO_LIBS="$(CI_TOP_MACRO_LIBS)" mindoro_eq_MACRO_LEFS="$(CI_TOP_MACRO_LEFS)"
 	signoff run signoff/mindoro_eq.toml --early $(BUILD)/ci/blackbox/mindoro_eq/synth.v --out $(BUILD)/ci/mindoro_eq.early
 
 # CI places only the slice, so the top is synthesized in a folder of its own with the

@@ -1,6 +1,6 @@
 include = ["signoff/mindoro_eq.limits.toml", "signoff/mindoro_eq.bumps.toml", "signoff/mindoro_eq.common.toml"]
 name = "mindoro_eq-1_3"
-design = "designs/mindoro_eq_1_3.json"
+design = "designs/mindoro_eq.json"
 
 [files]
 synth = "build/mindoro_eq_1_3/synth.v"

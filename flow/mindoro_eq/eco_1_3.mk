@@ -1,7 +1,7 @@
 # Release 1.3: metal-only ECO on the routed top of release 1.2
 
 ECO_1_3 = $(BUILD)/mindoro_eq_1_3
-mindoro_eq_1_3_RTL = $(call design_files,mindoro_eq_1_3)
+mindoro_eq_1_3_RTL = $(call design_files,mindoro_eq)
 ECO_1_3_PNR_ENV = LEVEL=mindoro_eq RESULTS=$(ECO_1_3) SLICE_VIEWS=$(SLICE_VIEWS_DIR) TOOL_HOOKS=$(PNR_HOOKS)
 
 # Routed DEF of the release 1.2 top, which the ECO must start from
@@ -10,12 +10,12 @@ RELEASE_1_2_TOP_DEF_SHA256 = c8cd69deddd959ce8ce91bc76027534a5dca1990e708170b027
 # Highest layer of the ECO's wires
 ECO_1_3_TOP_LAYER = M5
 
-# Patched RTL
-# Synthesized as the top is, for the equivalence of the ECO's netlist; the layout
+# Release 1.3 RTL
+# rtl/, synthesized as the top is, for the equivalence of the ECO's netlist; the layout
 # takes nothing from it.
 .PHONY: synth-mindoro_eq_1_3
-synth-mindoro_eq_1_3: source-1_3 handoff-eq_slice
-	@test -n "$(mindoro_eq_1_3_RTL)" || { echo "synth-mindoro_eq_1_3: no sources (designs/mindoro_eq_1_3.json)"; exit 1; }
+synth-mindoro_eq_1_3: handoff-eq_slice
+	@test -n "$(mindoro_eq_1_3_RTL)" || { echo "synth-mindoro_eq_1_3: no sources (designs/mindoro_eq.json)"; exit 1; }
 	$(call run_stage,mindoro_eq_1_3,synth,$(mindoro_eq_1_3_RTL) $(mindoro_eq_MACRO_LIBS) $(mindoro_eq_MACRO_LEFS) constraints/mindoro_eq.sdc tools/synth.tcl,SYNTH_BLACKBOXES="$(mindoro_eq_BLACKBOXES)" SYNTH_MACRO_LIBS="$(mindoro_eq_MACRO_LIBS)" SYNTH_MACRO_LEFS="$(mindoro_eq_MACRO_LEFS)" $(SYNTH) mindoro_eq $(ECO_1_3)/synth.v constraints/mindoro_eq.sdc $(mindoro_eq_1_3_RTL))
 
 # Start of the ECO
@@ -88,8 +88,8 @@ handoff-mindoro_eq_1_3: gds-mindoro_eq_1_3 views-mindoro_eq_1_3
 
 # Target checks, read-back and shift views of release 1.3
 .PHONY: checks-1_3 readback-mindoro_eq_1_3 views-shift-mindoro_eq_1_3 readback-shift-mindoro_eq_1_3
-checks-1_3: handoff-mindoro_eq_1_3 source-1_3
-	$(MAKE) checks TOP_RESULTS=$(ECO_1_3) TOP_DESIGN=mindoro_eq_1_3 CHECKS=$(BUILD)/checks_1_3
+checks-1_3: handoff-mindoro_eq_1_3
+	$(MAKE) checks TOP_RESULTS=$(ECO_1_3) TOP_DESIGN=mindoro_eq CHECKS=$(BUILD)/checks_1_3
 
 readback-mindoro_eq_1_3: handoff-mindoro_eq_1_3
 	@mkdir -p $(BUILD)/readback

@@ -13,6 +13,11 @@ mindoro_eq_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFOR
 mindoro_eq_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	$(SLICE_VIEWS_DIR)/eq_slice.lef
 
+# Unpack release 1.2's RTL first when synthesis reads it.
+ifneq ($(filter $(RELEASE_1_2_SRC)/%,$(mindoro_eq_RTL)),)
+synth-mindoro_eq: source-1_2
+endif
+
 # Build the slice's hand-off first when synthesis reads its views. Continuous integration
 # gives other views on the command line and so skips the slice's layout.
 ifneq ($(filter $(SLICE_VIEWS_DIR)/%,$(mindoro_eq_MACRO_LIBS)),)

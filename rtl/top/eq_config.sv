@@ -25,6 +25,7 @@ module eq_config
   output logic                freeze,
   output logic                sleep,
   output logic                x_first,
+  output logic                keep_snapshots,
   output logic [TAP_W-1:0]    init_taps,
   output logic                load_taps,
   output logic                clear_status,
@@ -65,12 +66,12 @@ module eq_config
   localparam logic [9:0]  PAGE_TAP = 10'h002;
   localparam logic [5:0]  PAGE_HISTORY = 6'b000100;
 
-  localparam logic [7:0]  REVISION = 8'd1;
+  localparam logic [7:0]  REVISION = 8'd2;
   localparam logic [31:0] ID_VALUE = 32'h4D51_0000 + {16'd0, REVISION, 8'(TAPS)};
 
   // Reset values
 
-  localparam logic [2:0]          CONTROL_RESET = 3'b100;
+  localparam logic [3:0]          CONTROL_RESET = 4'b0100;
   localparam logic [7:0]          STEP_RESET = 8'd4;
   localparam logic [RADIUS_W-1:0] RADIUS_RESET = RADIUS_W'(6400);
   localparam logic [9:0]          LOCK_THRESHOLD_RESET = 10'd320;
@@ -158,7 +159,7 @@ module eq_config
 
   // Configuration registers
 
-  logic [2:0]          config_control;
+  logic [3:0]          config_control;
   logic [7:0]          config_step;
   logic [RADIUS_W-1:0] config_radius;
   logic [9:0]          config_lock_threshold;
@@ -395,7 +396,7 @@ module eq_config
       config_init_taps <= INIT_TAPS_RESET;
     end else if (write_event) begin
       case (write_address)
-        ADDRESS_CONTROL: config_control <= cfg_in_data[2:0];
+        ADDRESS_CONTROL: config_control <= cfg_in_data[3:0];
         ADDRESS_STEP: config_step <= cfg_in_data[7:0];
         ADDRESS_RADIUS: config_radius <= cfg_in_data[RADIUS_W-1:0];
         ADDRESS_LOCK_THRESHOLD: config_lock_threshold <= cfg_in_data[9:0];
@@ -410,7 +411,7 @@ module eq_config
       endcase
     end else if (readback_store) begin
       case (sequence_index)
-        7'd0: config_control <= ack_data[2:0];
+        7'd0: config_control <= ack_data[3:0];
         7'd1: config_step <= ack_data[7:0];
         7'd2: config_radius <= ack_data[RADIUS_W-1:0];
         7'd3: config_lock_threshold <= ack_data[9:0];
@@ -511,7 +512,7 @@ module eq_config
     read_value = '0;
     case (request_address)
       ADDRESS_ID: read_value = ID_VALUE;
-      ADDRESS_CONTROL: read_value = {29'd0, x_first, sleep, freeze};
+      ADDRESS_CONTROL: read_value = {28'd0, keep_snapshots, x_first, sleep, freeze};
       ADDRESS_STEP: read_value = 32'(step);
       ADDRESS_RADIUS: read_value = 32'(radius);
       ADDRESS_LOCK_THRESHOLD: read_value = 32'(lock_threshold);
@@ -587,6 +588,7 @@ module eq_config
       freeze <= CONTROL_RESET[0];
       sleep <= CONTROL_RESET[1];
       x_first <= CONTROL_RESET[2];
+      keep_snapshots <= CONTROL_RESET[3];
       step <= STEP_RESET;
       radius <= RADIUS_RESET;
       lock_threshold <= LOCK_THRESHOLD_RESET;
@@ -598,6 +600,7 @@ module eq_config
           freeze <= request_data[0];
           sleep <= request_data[1];
           x_first <= request_data[2];
+          keep_snapshots <= request_data[3];
         end
         ADDRESS_STEP: step <= request_data[7:0];
         ADDRESS_RADIUS: radius <= request_data[RADIUS_W-1:0];

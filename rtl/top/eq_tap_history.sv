@@ -11,6 +11,7 @@ module eq_tap_history
   input  logic [15:0]       snapshot_interval,
   input  logic              snapshot_interval_write,
   input  logic              lock_lost,
+  input  logic              keep_snapshots,
   input  logic              release_history,
   input  logic              hist_read_request,
   input  logic [1:0]        hist_read_arm,
@@ -67,11 +68,11 @@ module eq_tap_history
     end
   end
 
-  // Freeze on loss of lock until released
+  // Freeze on loss of lock until released, unless snapshots are kept
   always_ff @(posedge clk) begin
     if (rst)
       history_frozen <= 1'b0;
-    else if (lock_lost)
+    else if (lock_lost & ~keep_snapshots)
       history_frozen <= 1'b1;
     else if (release_history)
       history_frozen <= 1'b0;

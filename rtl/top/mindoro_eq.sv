@@ -58,6 +58,7 @@ module mindoro_eq
   logic                freeze;
   logic                sleep;
   logic                x_first;
+  logic                keep_snapshots;
   logic [TAP_W-1:0]    init_taps;
   logic                load_taps;
   logic                clear_status;
@@ -184,6 +185,7 @@ module mindoro_eq
     .freeze                 (freeze),
     .sleep                  (sleep),
     .x_first                (x_first),
+    .keep_snapshots         (keep_snapshots),
     .init_taps              (init_taps),
     .load_taps              (load_taps),
     .clear_status           (clear_status),
@@ -480,6 +482,7 @@ module mindoro_eq
     .snapshot_interval      (snapshot_interval),
     .snapshot_interval_write(snapshot_interval_write),
     .lock_lost              (lock_lost),
+    .keep_snapshots         (keep_snapshots),
     .release_history        (release_history),
     .hist_read_request      (hist_read_request),
     .hist_read_arm          (hist_read_arm),
