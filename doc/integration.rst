@@ -87,7 +87,10 @@ and 1.1 into ``build/releases/build/`` (release 1.1's top under
    * - constraints, one file a mode
      - ``build/eq_slice/views/eq_slice_{func,shift}.sdc``
      - ``build/mindoro_eq/views/mindoro_eq_{func,shift}.sdc``, and
-       ``mindoro_eq_capture.sdc`` from ``make views-shift-mindoro_eq``
+       ``mindoro_eq_capture.sdc`` from ``make views-shift-mindoro_eq``.
+       Release 1.3 has one file a mode and corner: these names for slow,
+       and ``mindoro_eq_{func,shift,capture}_{fast,typical}.sdc`` (see
+       Constraints of each corner)
    * - mean clock insertion at SS
      - ``build/eq_slice/eq_slice_insertion.txt``
      - ``build/mindoro_eq/mindoro_eq_insertion.txt``, a line a clock
@@ -108,7 +111,9 @@ LEF and each corner's Liberty view in the timer with a host netlist (the top's
 netlist for the slice, a wrapper of one instance for the top), each corner's
 SPEF with the level's netlist, the SDC of each mode, and the GDS in the layout
 viewer. The three SPEF files of a level come from the kit's single set of RC
-rules and differ only in rounding.
+rules and differ only in rounding. The release 1.3 top passed ``make
+readback-mindoro_eq_1_3`` (11 of 11 views, the GDS among them) and ``make
+readback-shift-mindoro_eq_1_3`` (4 of 4).
 
 The timing-model writer leaves out every exception given with ``-to`` or
 ``-through``, and the functional views of the top carry no arc on
@@ -209,6 +214,92 @@ The source file places each port delay at the mean clock arrival of the
 registers through a procedure that the sign-off command provides. The written files hold the
 resulting delays as numbers and need no such procedure, but they belong to the layout
 they were written from. They are in ps and fF.
+
+Constraints of each corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port budget counts from the mean clock arrival at the registers of its clock,
+and the written constraints name one register whose arrival stands for that
+mean (``-reference_pin``). The register nearest the mean is another one at
+each corner, so release 1.3 writes the constraints of each mode for each
+corner. The slow corner's file keeps the mode's name
+(``mindoro_eq_func.sdc``), and the fast and typical files add the corner
+(``mindoro_eq_func_fast.sdc``, ``mindoro_eq_func_typical.sdc``). Load the file
+of the corner that your session times. ``make views-mindoro_eq_1_3`` writes
+the functional and shift files, and ``make views-shift-mindoro_eq_1_3`` the
+capture files.
+
+The reference register is chosen as the sign-off timer chooses it. For each
+mode and corner an openroad session reads the routed top, the parasitics
+extracted with the cut resistances of sign-off's extraction
+(``build/mindoro_eq_1_3/reference.spef``) and the mode's source constraints,
+whose procedure picks the register. The SRAMs and the slices take no part,
+because their masters are blocks. The place-and-route tool then writes the
+constraints with that register in every ``-reference_pin``. Its own pick is
+not used, because it counts the SRAMs' clock pins as registers and its
+arrivals differ from openroad's by a few tenths of a picosecond, which is
+enough to move the register nearest the mean. In shift the register is
+picked with ``scan_en`` free, because with ``scan_en`` held high that session
+leaves the 2,885 registers behind the tap-update clock gate out of the mean,
+although ``scan_en`` opens that gate. Each choice is kept in
+``reports/reference_pins_MODE_CORNER.txt``. The constraints of release 1.2
+have one file a mode, with the register that the place-and-route tool picked
+at the slow corner.
+
+.. list-table:: Reference registers of release 1.3 (views and shift views of release 1.3)
+   :header-rows: 1
+
+   * - mode and clock
+     - slow
+     - fast
+     - typical
+   * - ``func``, ``dsp_clk``
+     - ``u_carrier_phase.rotate[1][1][27]``
+     - ``u_carrier_phase.vector[2][0][26]``
+     - ``u_symbol_output.symbol_data[61]``
+   * - ``func``, ``adc_clk``
+     - ``u_adc_capture.capture_data[291]``
+     - ``u_adc_capture.capture_data[62]``
+     - ``u_adc_capture.capture_data[62]``
+   * - ``func``, ``cfg_clk``
+     - ``u_config.config_init_taps[182]``
+     - ``u_config.config_init_taps[50]``
+     - ``u_config.config_init_taps[134]``
+   * - ``shift`` and ``capture``, ``scan_clk``
+     - ``u_config.config_init_taps[115]``
+     - ``u_tap_history.ram_write_data[254]``
+     - ``u_carrier_phase.rotate[3][0][37]``
+
+The table gives the register instances, and the reference is the clock pin
+``CLK`` of each. A timing run of the sign-off command on release 1.3
+(``--only timing``) read the same register in every port delay of each mode
+and corner. Each of the nine
+files was read once in the timer with the top's netlist and the parasitics
+of its corner. Every file loaded without a warning, and each of its
+``-reference_pin`` entries (574 in ``func``, 1,354 in each test mode) named a
+pin of the netlist:
+
+.. list-table:: Worst slack of the per-corner constraint files, setup and hold (ps)
+   :header-rows: 1
+
+   * - mode
+     - slow
+     - fast
+     - typical
+   * - ``func``
+     - +5.3, +17.0
+     - +277.0, +9.6
+     - +245.4, +13.7
+   * - ``shift``
+     - +4,953.9, +17.0
+     - +5,468.1, +9.6
+     - +5,278.8, +13.7
+   * - ``capture``
+     - +4,953.9, +17.0
+     - +5,468.1, +9.6
+     - +5,278.8, +13.7
+
+These slacks use the views' parasitics (see Open items), not sign-off's.
 
 Port budgets
 ------------
@@ -393,8 +484,42 @@ arc of the functional views is on the clock of its own pin (read from the
 release views), so the crossing exceptions need nothing at the pins. The test
 modes have no exception. The reset pins are the only pins with exceptions of
 their own. Each functional view gives them a setup arc against their domain's
-clock and no hold arc, so the hold exception survives, but no arc can hold a
-bound that ignores clock latency.
+clock and no hold arc, so the hold exception survives.
+
+In release 1.3 the setup tables of the three reset pins hold the block's part
+of the bound, ``set_max_delay 1000 -ignore_clock_latency``: for each pair of
+clock-pin and reset-pin slew, the delay from the pin to the first stage of its
+synchronizer plus that stage's setup time, without the clock latency inside
+the block. The model writer alone had credited that latency to the pin, which
+gave a negative setup time.
+
+.. list-table:: Reset setup at the smallest slews, rising and falling pin (ps, views stage of release 1.3)
+   :header-rows: 1
+
+   * - pin
+     - slow
+     - fast
+     - typical
+   * - ``dsp_rst_n``
+     - 224.8, 226.6
+     - 121.5, 119.9
+     - 159.2, 158.8
+   * - ``adc_rst_n``
+     - 163.3, 180.7
+     - 80.4, 81.6
+     - 107.2, 113.3
+   * - ``cfg_rst_n``
+     - 177.9, 172.6
+     - 91.4, 88.1
+     - 122.6, 119.9
+
+Before the rewrite, the slow view gave ``dsp_rst_n`` -184.1 ps at the
+smallest slews. Liberty cannot express the bound itself. A setup arc is checked
+against the edge at the block's clock pin, so it counts the chip's clock
+latency to that pin and the clock's period, where the bound ignores latency
+and holds 1,000 ps whatever the period. Your constraints must therefore still
+add the bound and the hold exception below. The bound then takes the table's
+value off the 1,000 ps, and the rest is left for the chip's wire to the pin.
 ``INST`` is the block's instance in the chip.
 
 .. list-table::
@@ -418,9 +543,10 @@ bound that ignores clock latency.
    * - ``func``
      - ``set_max_delay 1000 -ignore_clock_latency -to`` the pins
        ``INST/dsp_rst_n``, ``INST/adc_rst_n`` and ``INST/cfg_rst_n``
-     - each reset pin is asynchronous to every clock, and the bound keeps the
-       chip's wire to the pin within one cycle, as the block's constraints keep
-       its own wire from the pin to the synchronizer's first stage
+     - each reset pin is asynchronous to every clock. With the release 1.3
+       views the bound keeps the whole path from the chip's source to the
+       synchronizer's first stage within one cycle, as the block's
+       constraints keep its own part
    * - ``func``
      - ``set_false_path -hold -to`` the same three pins
      - the synchronizer's first stage may go metastable, so no hold check
@@ -430,7 +556,10 @@ In the test modes the reset pins are timed against ``scan_clk`` like any other
 input, since ``scan_mode`` holds every reset released. The two reset
 constraints were tried once in the timer on the release 1.0 functional slow
 view in a wrapper of one instance: the bound replaced the setup check of
-``dsp_rst_n``, and no hold check was left on it.
+``dsp_rst_n``, and no hold check was left on it. On the release 1.3 slow view,
+with a zero delay to each pin, the bound left 773.4 ps for ``dsp_rst_n``,
+819.3 ps for ``adc_rst_n`` and 822.1 ps for ``cfg_rst_n``, each 1,000 ps less
+the larger of its two table values, and no hold path.
 
 If the chip times the block from its netlist instead, the block's written
 constraints of each mode (``views/mindoro_eq_{func,shift,capture}.sdc``) hold
@@ -828,9 +957,24 @@ Open items
      - top sign-off run of release 1.0
    * - timing views of the top
      - no exceptions that end on a pin, which your constraints add (see
-       Constraints at the block's pins). The functional views have no
-       ``scan_clk`` arcs; use the shift views for the test modes.
+       Constraints at the block's pins). The reset pins' setup tables hold
+       the block's part of their bound but not the bound. The functional
+       views have no ``scan_clk`` arcs; use the shift views for the test
+       modes.
      - read-back of release 1.0; read-back of the shift views
+   * - parasitics of the top's views
+     - the views' SPEF files come from the place-and-route tool's extraction, which leaves
+       every via cut without resistance because the kit's technology LEF gives
+       none. Sign-off's extraction gives each cut its resistance. With the
+       views' SPEF the ``scan_clk`` arrivals at the top's 7,854 registers
+       outside the macros come 1.5 to 25.0 ps early at slow (6.4 ps on
+       average), 3.1 to 22.7 ps at fast and 2.6 to 23.7 ps at typical. The
+       reference registers of the constraints are chosen on sign-off's
+       parasitics, but the SPEF views, and the Liberty views timed on them,
+       leave the cuts out. Time with your own extraction where a few
+       picoseconds on a clock matter.
+     - both SPEF files of release 1.3 read in turn with the capture
+       constraints, at each corner
    * - ECO legalization
      - the timing ECO's bounded moves of neighbouring cells have not been
        needed on any layout so far, so that path of its script has not run.

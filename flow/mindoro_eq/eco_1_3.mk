@@ -71,17 +71,32 @@ masks-mindoro_eq_1_3: gds-mindoro_eq_1_3 gds-mindoro_eq gds-eq_slice
 	$(KLAYOUT_PYTHON) scripts/gds_layers.py --vias-by-layer $(ECO_1_3)/final.gds --reference $(ECO_1_3)/reports/layers_1_2.txt \
 	    --allowed "$(ECO_1_3_MASKS)" 2>&1 | tee $(ECO_1_3)/reports/masks.txt
 
-# Timing views and abstract, one session a corner, then one a mode
+# Timing views and abstract, one session a corner, then two a mode and corner
+# Each corner's Liberty view gets the reset pins' bound in its setup tables. The
+# constraints of each mode are written for each corner, since sign-off takes the
+# reference register of a port budget at each corner apart, from wires extracted
+# with the cut resistances that the technology LEF lacks (openroad's extraction, as
+# sign-off's; the place-and-route tool's extraction leaves the cuts at zero). An
+# openroad session picks the registers on those wires, as sign-off's timer does, and
+# the place-and-route tool writes the constraints with them. The slow corner's file
+# keeps the name of the mode alone.
 eco_1_3_views_command = for corner in slow fast typical; do \
 	    STAGE=eco $(ECO_1_3_PNR_ENV) CORNER=$$corner $(PNR) flow/common/views.tcl || exit 1; \
+	    STAGE=eco $(ECO_1_3_PNR_ENV) CORNER=$$corner $(PNR) flow/mindoro_eq/reset_arcs.tcl || exit 1; \
 	done; \
+	MACRO_LEFS="$(mindoro_eq_LEFS)" DEF=$(ECO_1_3)/final.def SPEF=$(ECO_1_3)/reference.spef \
+	    openroad -no_splash -no_init -threads 1 -exit flow/mindoro_eq/reference_spef.tcl || exit 1; \
 	for mode in func shift; do \
-	    STAGE=eco $(ECO_1_3_PNR_ENV) CORNER=slow MODE=$$mode $(PNR) flow/common/views.tcl || exit 1; \
+	    for corner in slow fast typical; do \
+	        $(call reference_pins_command,$(ECO_1_3),$${mode},$$corner,SLICE_VIEWS=$(SLICE_VIEWS_DIR),$(ECO_1_3)/reference.spef) || exit 1; \
+	        STAGE=eco $(ECO_1_3_PNR_ENV) CORNER=$$corner MODE=$$mode REFERENCE_SPEF=$(ECO_1_3)/reference.spef \
+	            REFERENCE_PINS=$(ECO_1_3)/reports/reference_pins_$${mode}_$$corner.txt $(PNR) flow/mindoro_eq/mode_views.tcl || exit 1; \
+	    done; \
 	done
 
 .PHONY: views-mindoro_eq_1_3
 views-mindoro_eq_1_3: eco-mindoro_eq_1_3
-	$(call run_stage,mindoro_eq_1_3,views,$(ECO_1_3)/eco.digest $(COMMON) flow/mindoro_eq/setup.tcl flow/common/views.tcl constraints/mindoro_eq.sdc $(SLICE_VIEW_FILES) $(SLICE_VIEWS_DIR)/eq_slice_typical.lib,$(eco_1_3_views_command))
+	$(call run_stage,mindoro_eq_1_3,views,$(ECO_1_3)/eco.digest $(COMMON) flow/mindoro_eq/setup.tcl flow/common/views.tcl flow/mindoro_eq/reset_arcs.tcl flow/mindoro_eq/reference_spef.tcl flow/mindoro_eq/reference_pins.tcl flow/mindoro_eq/mode_views.tcl constraints/mindoro_eq.sdc $(SLICE_VIEW_FILES) $(SLICE_VIEWS_DIR)/eq_slice_typical.lib,$(eco_1_3_views_command))
 
 .PHONY: handoff-mindoro_eq_1_3
 handoff-mindoro_eq_1_3: gds-mindoro_eq_1_3 views-mindoro_eq_1_3
@@ -97,11 +112,15 @@ readback-mindoro_eq_1_3: handoff-mindoro_eq_1_3
 	    --pnr '$(PNR_CHECK)' --platform $(PLATFORM_DIR) --work $(BUILD)/readback/mindoro_eq_1_3 \
 	    2>&1 | tee $(BUILD)/readback/mindoro_eq_1_3.log
 
+# Both pass the views stage's parasitics, so that the capture constraints of each corner
+# keep one digest.
+eco_1_3_shift_settings = SHIFT_VIEWS_FOLDER=mindoro_eq_1_3 SHIFT_VIEWS_STAGE=eco SHIFT_VIEWS_REFERENCE_SPEF=$(ECO_1_3)/reference.spef
+
 views-shift-mindoro_eq_1_3: views-mindoro_eq_1_3
-	$(MAKE) views-shift-mindoro_eq SHIFT_VIEWS_FOLDER=mindoro_eq_1_3 SHIFT_VIEWS_STAGE=eco
+	$(MAKE) views-shift-mindoro_eq $(eco_1_3_shift_settings)
 
 readback-shift-mindoro_eq_1_3: views-shift-mindoro_eq_1_3
-	$(MAKE) readback-shift-mindoro_eq SHIFT_VIEWS_FOLDER=mindoro_eq_1_3 SHIFT_VIEWS_STAGE=eco
+	$(MAKE) readback-shift-mindoro_eq $(eco_1_3_shift_settings)
 
 # Drop-in check of the release 1.3 abstracts
 # Release 1.2 kept the pins of release 1.1, so both levels compare with those.
