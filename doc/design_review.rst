@@ -413,3 +413,35 @@ while the ECO was built.
      - serious
      - the reference is picked from the top's own registers
      - ``runs/release_1_2.rst``, findings on the release 1.2 build
+
+Release 1.3.1
+-------------
+
+The plan of the 1.1 GHz grade, with ``dsp_clk`` and ``adc_clk`` at 0.909 ns
+and the function and outlines of release 1.3, was reviewed against the
+requirements before its bench was frozen. Row S2 is the finding that release
+1.3.1 acts on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - S2
+     - The bench made ``cfg_clk`` four and ``scan_clk`` ten ``dsp_clk``
+       periods. At the grade's 0.909 ns it would run ``cfg_clk`` at
+       3.636 ns and ``scan_clk`` at 9.09 ns, though the management fabric
+       gives 250 MHz and the test controller 100 MHz at either grade, and
+       every window written in ns for a 1 ns clock would shift.
+     - serious
+     - each clock takes its own period (``cfg_clk`` and ``scan_clk`` from
+       plusargs of their own, 4 and 10 ns by default), and every delay,
+       window and tolerance is derived from the period of its clock
+       (Mindoro-EQ verification, Clocks)
+     - the benches of both levels at 0.909 ns (``signoff/eq_slice_1g1.toml``
+       and ``signoff/mindoro_eq_1g1.toml``, ``--only design,bench``)
+

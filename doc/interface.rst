@@ -7,8 +7,7 @@ behind it are in the Mindoro-EQ specification. It describes the function
 of release 1.3, which differs from that of releases 1.1 and 1.2 only in
 ``CONTROL.keep_snapshots`` and the revision in ``ID``. Release 1.1 differs
 from release 1.0 only in the revision and the ``LOCK_LOSSES`` register. The
-RTL under ``rtl/`` holds release 1.2, and the release 1.3 RTL is ``rtl/``
-with the patch ``eco/release_1_3.patch`` applied.
+RTL under ``rtl/`` holds release 1.3, which release 1.3.1 keeps.
 
 Top ports
 ---------

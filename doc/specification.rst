@@ -21,9 +21,10 @@ bit 3 of ``CONTROL``, ``keep_snapshots``, which keeps the tap history running
 through a loss of lock (see Lock detector), and reads revision 2 in
 ``ID[15:8]``. It changes the release 1.2 layout of the top in metal alone,
 on its spare cells, and the slice stays as it is. The RTL under ``rtl/`` is
-that of release 1.2, which has the function of release 1.1. The release 1.3
-RTL is ``rtl/`` with the patch ``eco/release_1_3.patch`` applied, which
-``make source-1_3`` does in a copy under the build folder.
+that of release 1.3, which is release 1.2's RTL with the patch
+``eco/release_1_3.patch`` applied. Release 1.3.1 has the same function and
+layout, and makes the function hold at the 1.1 GHz grade's clocks (see
+Clocks).
 
 Release 1.1 added a count of the losses of lock (``LOCK_LOSSES``, address
 ``0x000A``) and the revision in ``ID[15:8]``. It was built as an ECO on the
@@ -471,11 +472,11 @@ Clocks
      - source
      - reaches
    * - ``dsp_clk``
-     - 1.0 ns
+     - 0.909 to 1.0 ns
      - sampling PLL, south edge
      - slices, FIFO read side and all top logic but the two below
    * - ``adc_clk``
-     - 1.0 ns
+     - that of ``dsp_clk``
      - ADC deserializer, forwarded with the data
      - capture registers, FIFO write side
    * - ``cfg_clk``
@@ -486,6 +487,12 @@ Clocks
      - 10 ns
      - test controller
      - every register in ``shift``
+
+The function holds for any ``dsp_clk`` period from 0.909 ns (the 1.1 GHz
+grade, 8.8 GBd) to 1.0 ns (the 1.0 GHz grade). ``cfg_clk`` and ``scan_clk``
+keep their periods at either grade, because the management fabric and the test
+controller supply them. The layout targets of each grade come with its own
+release. The layout of release 1.3 is the 1.0 GHz grade.
 
 ``dsp_clk`` and ``adc_clk`` share a reference with unknown phase. All four
 clocks are asynchronous to each other. Every crossing goes through the FIFO

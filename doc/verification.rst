@@ -7,16 +7,18 @@ description. It is written from those documents, not from the RTL. Every run
 starts with the resets at their minimum lengths, prints one line per phase,
 and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
-This page describes the bench of release 1.3. The bench under ``tb/`` is the
-locked bench of releases 1.1 and 1.2, and the RTL under ``rtl/`` is that of
-release 1.2. The release 1.3 RTL and bench are ``rtl/`` and ``tb/`` with
-the patch ``eco/release_1_3.patch`` applied. ``make source-1_3`` writes that
-copy into ``build/release_1_3/src`` and fails when the patch does not apply
-exactly, and ``designs/mindoro_eq_1_3.json`` names the files of the copy. The three
-bench files and the case data under ``tests/cases`` are locked. The sign-off
-command's lock check compares them with the locked copies, so they are not
-edited, and a weakness found in them is listed under Checks not made. The
-RTL and bench of release 1.0 stand at its commit dbedb75.
+This page describes the bench of release 1.3.1. The RTL under ``rtl/`` is
+that of release 1.3, whose function release 1.3.1 keeps. Release 1.3 was
+first delivered as the patch ``eco/release_1_3.patch`` on the release 1.2
+sources. Release 1.3.1 folds it into ``rtl/`` and ``tb/``, and ``make
+check-fold`` shows that ``rtl/`` equals release 1.2's RTL with the patch
+applied and lists how the bench has changed since. The case data under
+``tests/cases`` are locked, and the sign-off command's lock check compares
+them with the locked copies. The bench is not locked in release 1.3.1. It
+was changed to hold at either clock grade (see Clocks and Release 1.3.1
+bench) and gained the tests listed there. The RTL and bench of release 1.0
+stand at its commit dbedb75, and those of releases 1.1 and 1.2 at their
+commits.
 
 Release 1.1 added the checks of the loss count and the ``ID`` revision (see
 below) to the ``history`` run and kept ``0x000A`` out of the unmapped
@@ -190,11 +192,35 @@ bench run of release 1.3 the replay ended 364 words after the burst.
 Clocks
 ~~~~~~
 
-``dsp_clk`` takes its period from ``+period_ns`` (1.0 ns when absent),
-``adc_clk`` has the same period at a phase drawn at the start of the run,
-``cfg_clk`` is four periods and ``scan_clk`` ten. Only the sleep and FIFO
-runs move the ``adc_clk`` phase. Every clock stops while ``scan_mode``
-changes.
+Each clock takes its period from a figure of its own. The sign-off command
+adds ``+period_ns`` to every run, the period of the design description's
+first clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - default
+   * - ``dsp_clk``
+     - ``+period_ns``, rounded to whole picoseconds, each half a whole number
+       of picoseconds
+     - 1.0 ns
+   * - ``adc_clk``
+     - that of ``dsp_clk``, at a phase drawn at the start of the run
+     - 1.0 ns
+   * - ``cfg_clk``
+     - ``+cfg_period_ns``
+     - 4.0 ns
+   * - ``scan_clk``
+     - ``+scan_period_ns``
+     - 10.0 ns
+
+Every start offset, phase window, watchdog, sampling delay and edge
+tolerance is a fraction of the period of the clock that it belongs to, so the
+same bench runs at 1.0 ns and at the 1.1 GHz grade's 0.909 ns. Only the sleep
+and FIFO runs move the ``adc_clk`` phase. Every clock stops while
+``scan_mode`` changes.
 
 Runs
 ----
@@ -348,9 +374,9 @@ Running the bench
 
 Verilator builds and runs it from the repository root, with the files of
 the design description ``designs/mindoro_eq.json`` (RTL, the simulation
-models in ``rtl/macros``, then the two bench files). For release 1.3, run
-``make source-1_3`` first and take the files of
-``designs/mindoro_eq_1_3.json``.
+models in ``rtl/macros``, then the two bench files). Add
+``+cfg_period_ns`` or ``+scan_period_ns`` to run those clocks at other
+periods, and ``+period_ns=0.909`` for the 1.1 GHz grade.
 
 .. code-block:: sh
 
@@ -372,7 +398,9 @@ was written. The machine was shared, so the totals vary by about a second.
 In the function check of the release 1.3 configuration (see Mutants and
 coverage) the twelve runs took 19.35 s, with ``history`` at 2.49 s,
 ``reset_lengths`` at 4.01 s and ``converge`` at 3.92 s, on a machine shared
-with other work. Add ``+trace_port`` to print every word on the
+with other work. With the release 1.3.1 bench, two bench checks before the
+release commit gave 14.0 s at 1.0 ns and 14.8 s at 0.909 ns for the twelve
+runs, and the bench check of CI at 0.909 ns, at low priority, 19.7 s. Add ``+trace_port`` to print every word on the
 configuration port, and ``+verbose`` to print each hypothesis that a block
 rejects.
 
@@ -607,7 +635,8 @@ Two more draws of the mutant check alone (``--only mutants``) with
 modules, 19 and 18 of 20 in control logic. The second put one mutant on a
 new line, the history's freeze condition stuck at 0, which ``history``
 caught, and the first none. Their survivors all lie in logic that release
-1.3 leaves as it is, and no test was added for them:
+1.3 leaves as it is. Release 1.3 added no test for them, and release 1.3.1
+catches the first and the third (see Release 1.3.1 bench):
 
 - ``eq_clock_mux``, the test clock input of the ``adc_clk`` mux stuck at 0
   (seed 2).
@@ -621,6 +650,190 @@ caught, and the first none. Their survivors all lie in logic that release
   request data (seed 3, control).
 - ``eq_tap_update``, the reset value of ``sum_valid`` inverted (seed 3,
   control).
+
+Release 1.3.1 bench
+-------------------
+
+Release 1.3.1 keeps the function of release 1.3 and makes its bench hold at
+the 1.1 GHz grade's clocks. With ``dsp_clk`` and ``adc_clk`` at 0.909 ns in
+the design description, the release 1.3 bench failed four of the 18 items of
+the sign-off command's bench check. ``cfg_clk`` ran at 3.636 ns and
+``scan_clk`` at 9.09 ns, because the bench made them four and ten ``dsp_clk``
+periods, and two runs failed:
+
+- ``fifo_resets``: "dsp_rst_n at crossing offset -21: word to symbol latency
+  24.16 cycles after the restart, 25.16 before". The bench built ``dsp_clk``
+  from halves of ``period / 2``, which the 1 ps precision rounds to 0.455 ns,
+  so ``dsp_clk`` ran at 0.910 ns while ``adc_clk``, scheduled from absolute
+  edge times, ran at 0.909 ns. The FIFO level then rose by about one word
+  every 900 cycles, against the specification's clocks from one reference
+  with equal periods, and the latency after the restart differed by a cycle.
+- ``history``: "keep_snapshots set in the cycle of a loss (shift 31): the
+  history runs on". The trials placed their bursts at ``source_index +
+  shift`` from a ``cfg_clk`` edge and relied on the ``CONTROL`` write of a
+  later trial landing in the same ``dsp_clk`` cycle, relative to the words, as
+  the ``COMMAND`` write of the sweep. With a period ratio other than four, the
+  phase between the clocks slid by 4 ps every ``cfg_clk`` cycle, and the
+  write landed a cycle early against the loss. The design acts as the
+  interface description's Requests that meet gives: a loss in the landing
+  cycle sees the old value.
+
+Both were faults of the bench. No run fails on the release 1.3 RTL at either
+grade, and the RTL is unchanged. The bench's changes, check by check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.3
+     - release 1.3.1
+   * - clock periods
+     - ``cfg_clk`` four and ``scan_clk`` ten ``dsp_clk`` periods
+     - each from its own plusarg (see Clocks); ``dsp_clk`` from halves of
+       whole picoseconds
+   * - clock start offsets and the ``adc_clk`` phase
+     - 0.001, 0.211, 0.5 and 0.377 ns, and a phase of 0.05 to 0.95 ns
+     - the same fractions of the clock's own period
+   * - ``adc_clk`` phase limits
+     - plus and minus 100 ns
+     - plus and minus 100 ``dsp_clk`` periods
+   * - watchdogs
+     - a figure in ns for each run
+     - the same number of ``dsp_clk`` periods
+   * - ready sample of the configuration port, back pressure
+     - one ``dsp_clk`` period after the falling edge
+     - a quarter ``cfg_clk`` period after it
+   * - clock stop and start around ``scan_mode``
+     - 30 ``dsp_clk`` periods
+     - three ``scan_clk`` periods
+   * - ``cfg_rst_n`` release and the response filter after it
+     - 2 and 8.5 ``dsp_clk`` periods
+     - 0.5 and 2.125 ``cfg_clk`` periods
+   * - edge tolerances of the crossing sweeps and the request timing
+     - 0.01 ns
+     - 0.01 ``dsp_clk`` period
+   * - symbol rate
+     - at least 8.0 GBd
+     - eight symbols a ``dsp_clk`` cycle, the same bar at 1.0 ns, and 8.8 GBd
+       at 0.909 ns
+   * - freeze pair, sleep and wake
+     - the write's block counted from the port's transfer
+     - counted from the ``dsp_clk`` edge that samples the write; the bands
+       (9 to 11 cycles, four cycles of wake) are unchanged
+   * - clearing and ``keep_snapshots`` trials
+     - bursts at ``source_index + shift`` from a ``cfg_clk`` edge
+     - bursts placed in ``dsp_clk`` cycles from the edge that samples the
+       write, a ``cfg_clk`` edge within a tenth of a cycle of a ``dsp_clk``
+       edge skipped, and a new failure when the write does not move at that
+       edge or the bursts would start before the next word
+   * - slice bench
+     - ``clk`` from halves of ``period / 2``, a 20 us watchdog
+     - halves of whole picoseconds, a watchdog of 20,000 cycles
+
+No check was removed or widened. The two new failures were seen to fail on
+changed copies of the bench ("the write moved at 17470.211 ns, not at
+17466.211 ns", and a symbol rate of 3,800 blocks in 3,800 cycles). A run
+with ``+cfg_period_ns=3.6`` fails the sign-off command's ``clock/cfg_clk``
+item. After the change the clearing sweep ends on shifts 28 and 29 at 1.0,
+0.95 and 0.909 ns, with seeds 1 to 3 at 0.909 ns.
+
+The release 1.3 bench also had a fault that no period showed: ``scan_mode``
+followed its drive value through an ``always`` block on an event that the
+simulator did not raise, so ``scan_mode`` never rose in the scan phase of
+``xstart``, which ran in functional mode. It now follows the drive value, and
+that phase runs in scan mode. ``scan_out`` is tied low in the RTL, so that
+phase checks no chain.
+
+New checks, in ``tb/mindoro_eq_tb_extra.svh`` and called from existing runs,
+answer the gaps that release 1.3 listed and two survivors of its extra
+mutant draws. Each passes on ``rtl/`` and was seen to fail on a changed copy
+of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (run)
+     - what it checks
+     - seen to fail on
+   * - scan capture (``xstart``)
+     - with ``scan_mode`` high and ``scan_en`` low, words on ``scan_clk``
+       reach the symbol output, at least 100 blocks in 200 cycles
+     - the ``adc_clk`` root mux's test clock tied low (seed 2 survivor)
+   * - X-first lock while frozen (``freeze``)
+     - adaptation frozen, ``x_first`` set, ``RADIUS`` 3,072 and
+       ``LOCK_THRESHOLD`` 0x1FF with zero samples: the X metric of 384 locks
+       only through bit 8 of the threshold, the Y arms take the X arms, and
+       ``x_locked`` and ``TAP`` match the model
+     - bit 8 cleared in the X compare (seed 3 survivor)
+   * - ``keep_snapshots`` sweep (``history``)
+     - the bit set and cleared at every shift from three before to three
+       after the loss-cycle pair: the old value acts up to the landing cycle,
+       the new one from the next
+     - the old value used in the second cycle after a change
+   * - release in the loss cycle (``history``)
+     - the history frozen, ``keep_snapshots`` set, then ``clear_status`` with
+       ``release_history`` in the cycle of a loss: ``LOCK_LOSSES`` reads 1,
+       which pins the cycle, and the history runs on
+     - a loss beating a release in the same cycle with the bit set
+   * - kept entries (``history``)
+     - after a kept loss, with doubled samples moving the taps, the last 16
+       entries of the four arms against the model's snapshots (15 of 16
+       differ from each other)
+     - stale snapshot data after a kept loss
+
+Mutant draws of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each draw ran with the release 1.3 bench and with the release 1.3.1 bench
+(``--only mutants``; the release 1.3.1 default draw is the top's sign-off run
+of the release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and draw
+     - release 1.3 bench, all and control
+     - release 1.3.1 bench, all and control
+     - survivors with the release 1.3.1 bench
+   * - top, default
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+     - the three of release 1.0 (see Mutants and coverage)
+   * - top, seed 2
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - ``eq_sample_fifo`` read enable (control)
+   * - top, seed 3
+     - 28 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - ``eq_window_builder`` column data, ``eq_config`` ``cfg_rst`` on the
+       request data (control), ``eq_tap_update`` ``sum_valid`` reset
+       (control)
+   * - slice, default, seed 2, seed 3
+     - 30 of 30, 6 of 6 each
+     - 30 of 30, 6 of 6 each
+     - none (14 of 20 control mutants proved equivalent in each draw)
+
+The survivors left have no test at the ports:
+
+- ``eq_sample_fifo``, the Gray read pointer updated in cycles without a read.
+  The write side then sees the read pointer one word ahead only while the
+  read side is idle, at empty or below the start level of 4, for about five
+  cycles. A write into a full FIFO in that time needs the level to rise from
+  about 3 to 64, which needs ``adc_clk`` about twelve times faster than
+  ``dsp_clk``, and the specification gives both one period.
+- ``eq_window_builder``, a column bit inverted in cycles without a block:
+  the same case as the release 1.0 survivor above.
+- ``eq_config``, the request data loaded during ``cfg_rst``. The data are
+  used only in the cycle after a toggle change, and during ``cfg_rst`` the
+  toggle changes only at the ``dsp_clk`` reset notice, which is followed
+  within a few cycles by the ``dsp_clk`` reset of every copy and pulse. Only
+  a history entry written in those cycles could keep a trace, and the
+  specification gives no content for entries across a ``dsp_clk`` reset.
+- ``eq_tap_update``, ``sum_valid`` reset to 1. It adds one update in the
+  first cycle after the reset, whose product is the step times sums taken
+  during the reset, which are zero, and the history's interval count is
+  still 0 then, so no snapshot is written.
 
 Release 1.1 bench on the release 1.0 RTL
 ----------------------------------------
@@ -718,19 +931,16 @@ Checks not made
 - The loss count is checked in ``history`` alone. The other runs read it only
   as a read-only register at reset in ``registers``.
 - The landing cycle of a ``CONTROL`` write does not show at the ports. The
-  ``keep_snapshots`` trials pin the first cycle that uses the new value to
-  the cycle in which a ``COMMAND`` bit written at the same edge acts, as the
-  clearing sweep finds it. A design that moved both by the same number of
-  cycles would pass.
-- A loss of lock and ``release_history`` in the same cycle with
-  ``keep_snapshots`` set (the history is released) is not made.
-- A read of ``CONTROL`` returns the ``dsp_clk`` copy, so the ``cfg_clk``
-  register that the read-back after ``cfg_rst_n`` fills is seen only through
-  the replay after a later ``dsp_rst_n``.
-- After a loss with ``keep_snapshots`` set, the run counts the entries that
-  the pointer moves by but does not compare them with the model's
-  snapshots. The samples are zero there, so the taps do not change and
-  such a compare would tell little.
+  ``keep_snapshots`` trials and their sweep over seven shifts pin the first
+  cycle that uses the new value to the cycle in which a ``COMMAND`` bit
+  written at the same edge acts, as the clearing sweep finds it. A design
+  that moved both by the same number of cycles would pass.
+- A read of ``CONTROL`` returns the ``dsp_clk`` copy, and no read at the
+  ports returns the ``cfg_clk`` copy, so the ``cfg_clk`` register that the
+  read-back after ``cfg_rst_n`` fills is seen only through the replay after
+  a later ``dsp_rst_n``. ``resets`` reads every register right after
+  ``cfg_rst_n`` and then applies ``dsp_rst_n`` with no write between, so the
+  replay shows what the read-back stored.
 - The loss during the replay is made only with ``keep_snapshots`` set. A
   loss before ``CONTROL`` lands cannot be made, since the lock detector
   starts out of lock.

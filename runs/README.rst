@@ -265,3 +265,16 @@ page give the cause and the outcome of each run that decided something.
      - 0
      - 0, 0 (447 of 1,334 top windows over three draws, 35 of the 40 ECO windows)
      - 4,546.9, 7,003.5
+   * - `release 1.3.1 <release_1_3_1.rst>`_
+     - ``eq_slice``, ``mindoro_eq`` release 1.3
+     - 3d5da4e
+     - ``make signoff`` with ``--record`` from a clean clone into an empty
+       build folder, with the folded RTL and the bench of both grades: the
+       release 1.3 layout rebuilt byte for byte, SIGNOFF PASS for the slice
+       and the 1.3 top; ``--release`` SIGNOFF PASS at both
+     - +12.2, +28.4
+     - 0
+     - +7.4, +5.9 (FF, every mode)
+     - 0
+     - 0, 0 (the default draw only; the GDS is release 1.3's)
+     - 4,546.9, 7,003.5
