@@ -118,10 +118,13 @@ Reset from X
 
 ``xcheck.py`` runs the RTL of the top in four states with no initial values.
 It reads the minimum reset lengths and the clock periods from the Mindoro-EQ
-specification (Clocks and Resets) and turns each into nanoseconds (64 ns for
-``dsp_rst_n``, 16 ns for ``adc_rst_n`` and 32 ns for ``cfg_rst_n``). The
-bench ``scripts/xcheck_bench.sv`` asserts all three resets together for
-exactly those lengths, then sends 400 ADC words of the workload case and reads
+specification (Clocks and Resets) and turns each into nanoseconds. Where the
+specification gives a range of ``dsp_clk`` periods (0.909 to 1.0 ns, with
+``adc_clk`` at that of ``dsp_clk``), the whole check runs once at each end of
+the range: 58.176 ns for ``dsp_rst_n``, 14.544 ns for ``adc_rst_n`` and 32 ns
+for ``cfg_rst_n`` at 0.909 ns, and 64, 16 and 32 ns at 1.0 ns. A period cell
+that it cannot read stops the check. The bench ``scripts/xcheck_bench.sv``
+asserts all three resets together for exactly those lengths, then sends 400 ADC words of the workload case and reads
 the ``ID`` register. From the release of each domain's reset on, it samples on
 every falling clock edge:
 

@@ -36,27 +36,55 @@ def list_tables(text):
 
 
 def specification_figures():
-    """Clock periods and minimum reset lengths of the specification, in ns."""
+    """Clock periods and minimum reset lengths of the specification, in ns, one set per grade.
+
+    A period is written as "X ns", as a range "X to Y ns" (one grade at each end)
+    or as "that of ``clock``". The minimum reset lengths are worked out at each
+    grade from the periods of that grade."""
     tables = list_tables(SPECIFICATION.read_text())
-    periods = {}
+    written = {}
     lengths = {}
     for rows in tables:
         header = [cell.lower() for cell in rows[0]] if rows else []
         if header[:2] == ["clock", "period"]:
             for row in rows[1:]:
-                match = re.match(r"([\d.]+) ns", row[1])
-                if match:
-                    periods[row[0].strip("`")] = float(match.group(1))
+                written[row[0].strip("`")] = row[1]
         if len(header) > 1 and header[1] == "minimum low time":
             for row in rows[1:]:
                 lengths[row[0].strip("`")] = row[1]
-    minimum = {}
-    for pin, text in lengths.items():
-        terms = re.findall(r"(\d+) ``(\w+)`` cycles", text)
-        if not terms or any(clock not in periods for _, clock in terms):
-            raise ValueError(f"cannot read the minimum length of {pin}: {text!r}")
-        minimum[pin] = max(int(count) * periods[clock] for count, clock in terms)
-    return periods, minimum
+    ranges = {}
+    links = {}
+    for clock, text in written.items():
+        single = re.fullmatch(r"([\d.]+) ns", text)
+        span = re.fullmatch(r"([\d.]+) to ([\d.]+) ns", text)
+        link = re.fullmatch(r"that of ``(\w+)``", text)
+        if single:
+            ranges[clock] = [float(single.group(1))]
+        elif span:
+            ranges[clock] = [float(span.group(1)), float(span.group(2))]
+        elif link:
+            links[clock] = link.group(1)
+        else:
+            raise ValueError(f"cannot read the period of {clock}: {text!r}")
+    for clock, other in links.items():
+        if other not in ranges:
+            raise ValueError(f"the period of {clock} refers to {other}, which has no period of its own")
+    spans = [clock for clock, values in ranges.items() if len(values) > 1]
+    if len(spans) > 1:
+        raise ValueError("more than one clock has a range of periods: " + ", ".join(spans))
+    grades = ranges[spans[0]] if spans else [None]
+    figures = []
+    for grade in grades:
+        periods = {clock: (grade if clock in spans else values[0]) for clock, values in ranges.items()}
+        periods.update({clock: periods[other] for clock, other in links.items()})
+        minimum = {}
+        for pin, text in lengths.items():
+            terms = re.findall(r"(\d+) ``(\w+)`` cycles", text)
+            if not terms or any(clock not in periods for _, clock in terms):
+                raise ValueError(f"cannot read the minimum length of {pin}: {text!r}")
+            minimum[pin] = round(max(int(count) * periods[clock] for count, clock in terms), 6)
+        figures.append((periods, minimum))
+    return figures
 
 
 def damage_copy(files, work):
@@ -89,16 +117,17 @@ def main():
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
-    # Read the reset lengths and clocks
+    # Read the reset lengths and clocks, one set per grade
     try:
-        periods, minimum = specification_figures()
+        grades = specification_figures()
     except (OSError, ValueError) as error:
         stop(tally, "specification read", str(error))
-    missing = [name for name in list(RESET_PINS) + list(CLOCKS) if name not in minimum and name not in periods]
-    if missing:
-        stop(tally, "specification read", "no figure for " + ", ".join(missing))
-    for pin in RESET_PINS:
-        tally.note(f"{pin} low for {minimum[pin]:g} ns")
+    for periods, minimum in grades:
+        missing = [name for name in list(RESET_PINS) + list(CLOCKS) if name not in minimum and name not in periods]
+        if missing:
+            stop(tally, "specification read", "no figure for " + ", ".join(missing))
+        tally.note(f"grade dsp_clk {periods['dsp_clk']:g} ns: "
+                   + ", ".join(f"{pin} low for {minimum[pin]:g} ns" for pin in RESET_PINS))
 
     # Gather the sources
     try:
@@ -120,40 +149,47 @@ def main():
         tally.note(f"damage: {DAMAGE[0]} with {DAMAGE[2]!r}")
     (work / "files.f").write_text("\n".join(str(path) for path in files + [BENCH]) + "\n")
 
-    # Simulate
-    plusargs = [f"+{RESET_PINS[pin]}={minimum[pin]}" for pin in RESET_PINS]
-    plusargs += [f"+{CLOCKS[clock]}={periods[clock]}" for clock in CLOCKS]
-    plusargs += [f"+adc_file={ADC_WORDS}", f"+words={TRAFFIC_WORDS}"]
-    command = simulation(args.simulator, "xcheck_bench", work / "files.f") + plusargs
-    code = run(command, work / "simulation.log", args.timeout, cwd=work,
-               echo=lambda line: line.startswith("[") or ": error" in line)
-    if code != 0:
-        stop(tally, "simulation", "time-out" if code is None else f"exit {code}")
-    log = (work / "simulation.log").read_text()
-    if "XCHECK done" not in log:
-        stop(tally, "simulation", "the bench did not finish")
-
-    # Judge each output
     expected = ["symbol_valid", "symbol_data when valid", "cfg_in_ready", "cfg_out_valid", "cfg_out_last"]
     expected += [f"u_slice_{j}.{name}" for j in range(SLICES) for name in ("gradient_valid", "fourth_valid", "symbol_valid")]
-    for phase in PHASES:
-        summary = re.search(rf"^XCHECK {phase} samples dsp (\d+) cfg (\d+) symbols (\d+) responses (\d+)", log, re.M)
-        if not summary:
-            tally.check(f"{phase} ran", False, "no summary line")
+    for periods, minimum in grades:
+        grade = f"at {periods['dsp_clk']:g} ns"
+        folder = work / f"dsp_{periods['dsp_clk']:g}ns"
+        folder.mkdir(parents=True, exist_ok=True)
+
+        # Simulate
+        plusargs = [f"+{RESET_PINS[pin]}={minimum[pin]}" for pin in RESET_PINS]
+        plusargs += [f"+{CLOCKS[clock]}={periods[clock]}" for clock in CLOCKS]
+        plusargs += [f"+adc_file={ADC_WORDS}", f"+words={TRAFFIC_WORDS}"]
+        command = simulation(args.simulator, "xcheck_bench", work / "files.f") + plusargs
+        code = run(command, folder / "simulation.log", args.timeout, cwd=folder,
+                   echo=lambda line: line.startswith("[") or ": error" in line)
+        if code != 0:
+            tally.check(f"simulation {grade}", False, "time-out" if code is None else f"exit {code}")
             continue
-        dsp_samples, cfg_samples, symbols, responses = (int(value) for value in summary.groups())
-        tally.check(f"{phase} ran", dsp_samples > 0 and cfg_samples > 0,
-                    f"{dsp_samples} dsp_clk and {cfg_samples} cfg_clk samples after reset")
-        tally.check(f"{phase} symbols came out", symbols > 0, f"{symbols} blocks with symbol_valid high")
-        tally.check(f"{phase} read answered", responses > 0, f"{responses} responses")
-        for name in expected:
-            match = re.search(rf"^XCHECK {phase} {re.escape(name)} unknown (\d+) first ([\d.]+)", log, re.M)
-            if not match:
-                tally.check(f"{phase} {name} known", False, "never sampled")
+        log = (folder / "simulation.log").read_text()
+        if "XCHECK done" not in log:
+            tally.check(f"simulation {grade}", False, "the bench did not finish")
+            continue
+
+        # Judge each output
+        for phase in PHASES:
+            summary = re.search(rf"^XCHECK {phase} samples dsp (\d+) cfg (\d+) symbols (\d+) responses (\d+)", log, re.M)
+            if not summary:
+                tally.check(f"{phase} ran {grade}", False, "no summary line")
                 continue
-            count = int(match.group(1))
-            tally.check(f"{phase} {name} known", count == 0,
-                        f"unknown in {count} samples from {match.group(2)} ns" if count else "")
+            dsp_samples, cfg_samples, symbols, responses = (int(value) for value in summary.groups())
+            tally.check(f"{phase} ran {grade}", dsp_samples > 0 and cfg_samples > 0,
+                        f"{dsp_samples} dsp_clk and {cfg_samples} cfg_clk samples after reset")
+            tally.check(f"{phase} symbols came out {grade}", symbols > 0, f"{symbols} blocks with symbol_valid high")
+            tally.check(f"{phase} read answered {grade}", responses > 0, f"{responses} responses")
+            for name in expected:
+                match = re.search(rf"^XCHECK {phase} {re.escape(name)} unknown (\d+) first ([\d.]+)", log, re.M)
+                if not match:
+                    tally.check(f"{phase} {name} known {grade}", False, "never sampled")
+                    continue
+                count = int(match.group(1))
+                tally.check(f"{phase} {name} known {grade}", count == 0,
+                            f"unknown in {count} samples from {match.group(2)} ns" if count else "")
     return tally.close()
 
 
