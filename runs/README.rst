@@ -267,7 +267,7 @@ page give the cause and the outcome of each run that decided something.
      - 4,546.9, 7,003.5
    * - `release 1.3.1 <release_1_3_1.rst>`_
      - ``eq_slice``, ``mindoro_eq`` release 1.3
-     - 3d5da4e
+     - 0d0d6f3
      - ``make signoff`` with ``--record`` from a clean clone into an empty
        build folder, with the folded RTL and the bench of both grades: the
        release 1.3 layout rebuilt byte for byte, SIGNOFF PASS for the slice

@@ -7,8 +7,10 @@ its GDS is release 1.3's. It folds the release 1.3 function into ``rtl/`` and
 ``adc_clk`` at 0.909 ns, ``cfg_clk`` at 4 ns and ``scan_clk`` at 10 ns as
 before), adds the tests that release 1.3 left open, and corrects two parts of
 the top's hand-off views that leave the layout as it is. The release's code
-is commit 3d5da4e; the record and documents after it change no input of the
-build or of the sign-off.
+is commit 0d0d6f3: commit 3d5da4e with the reset-from-X check reading the
+specification's range of ``dsp_clk`` periods (see CI and the repeated run).
+The record and documents after it change no input of the build or of the
+sign-off.
 
 The fold
 --------
@@ -38,8 +40,49 @@ table layer by layer, 0 layers differing. The same target from the clone of
 3d5da4e, in the same folder, found every stage up to date by content and
 passed the same comparisons (06:15 to 06:18 UTC).
 
-The run
--------
+CI and the repeated run
+-----------------------
+
+The specification's clock table, brought to 1.3.1 in commit ee9171c, gives
+``dsp_clk`` as 0.909 to 1.0 ns and ``adc_clk`` as that of ``dsp_clk``. The
+reset-from-X check (``check-xcheck``) reads that table to turn the minimum
+reset lengths into nanoseconds; it could not read the range, stopped, and
+failed CI on ee9171c after 576 s. The same check runs inside ``make
+signoff`` (``make checks-1_3``), so ee9171c as committed did not pass its own
+sign-off target either; the run below at 3d5da4e came before the
+specification changed. Commit 0d0d6f3 reads a period as one figure, a range
+(one grade at each end) or a reference to another clock, stops on any other
+text, and runs the whole check at both grades (``dsp_rst_n`` low for
+58.176 ns, ``adc_rst_n`` 14.544 ns and ``cfg_rst_n`` 32 ns at 0.909 ns; 64,
+16 and 32 ns at 1.0 ns): 128 of 128 items, and the damaged copy still fails
+on ``cfg_out_valid``.
+
+From fresh clones of 0d0d6f3:
+
+- CI (``.ci/run`` with an empty home, at low priority): passed, 07:29 to
+  07:41 UTC (681 s, 11.4 minutes).
+- ``make signoff SIGNOFF_OPTIONS="--record -j 8"`` into a build folder that
+  started empty, 07:19 to 08:29 UTC (70 minutes): release 1.2's top rebuilt
+  with its routed DEF (c8cd69deddd9), the ECO with release 1.3's
+  (b1b6529912d6), the top's GDS equal to release 1.3's table on all 50
+  layers and the slice's to release 1.2's on all 37; both levels SIGNOFF
+  PASS and every target check and read-back passing. That clone lay where the
+  sign-off command finds no locked limits, so its ``lock`` check was not
+  applicable (26 and 29 checks passed).
+- The same target from a clone of 0d0d6f3 beside the locked limits, in the
+  same build folder: every stage up to date by content, 08:30 to 09:24 UTC
+  (54 minutes). ``eq_slice`` SIGNOFF PASS (27 checks) and ``mindoro_eq-1_3``
+  SIGNOFF PASS (30 checks), ``lock`` passing at both; target checks
+  (reset-from-X 128 of 128), drop-in check, spare inventory and read-back (11
+  of 11, 11 of 11, 4 of 4) passing; ``runs/signoff.csv`` unchanged. Then
+  ``signoff run --release -j 8`` on each level: ``eq_slice`` SIGNOFF PASS
+  (28 checks, record 16 of 16), 09:24 to 09:32; ``mindoro_eq-1_3`` SIGNOFF
+  PASS (31 checks, record 21 of 21), 09:32 to 10:15.
+
+Every figure of these runs equals the run at 3d5da4e below.
+
+The run at 3d5da4e
+------------------
 
 A fresh clone of 3d5da4e (``/work/release131``) ran ``make signoff
 SIGNOFF_OPTIONS="--record -j 8"`` into a build folder that started empty,
