@@ -239,8 +239,8 @@ read header without it, or a write whose data word lacks ``last``), is
 dropped up to its ``last`` word and sets ``STATUS.packet_error``. A write
 to a read-only or unmapped address is ignored, and a read of ``COMMAND`` or
 of an unmapped address returns zero. A history entry reads undefined until
-it has been written. Packets are taken in order, one at a time:
-``cfg_in_ready`` is low while a request is crossing to the ``dsp_clk`` side
+it has been written since the last ``dsp_clk`` reset. Packets are taken in
+order, one at a time: ``cfg_in_ready`` is low while a request is crossing to the ``dsp_clk`` side
 or a response is waiting or being sent.
 
 ``cfg_in_ready`` is also low while ``cfg_rst_n`` is in reset, while the
@@ -285,8 +285,9 @@ Registers
      - WO
      - 
      - ``[0]`` load_taps, ``[1]`` clear_status, ``[2]`` release_history;
-       each bit acts once when written as 1, in the ``dsp_clk`` cycle after
-       the write lands, and the bits of one write act in the same cycle
+       each bit acts once when written as 1. ``clear_status`` and
+       ``release_history`` act in the ``dsp_clk`` cycle after the write
+       lands, two cycles before ``load_taps`` of the same write
    * - ``0x0003``
      - ``STEP``
      - RW
@@ -340,11 +341,15 @@ Registers
      -
      - entry ``k`` of arm ``a``, ``HIST_WORDS`` words
 
-Unused bits of every register read as zero, and writes to them are
-ignored. ``clear_status`` clears ``fifo_overflow``, ``fifo_underflow``,
-``packet_error`` and ``LOCK_LOSSES``. ``release_history`` clears
+A read returns the ``dsp_clk``-side values of the cycle in which its
+request lands. ``STATUS.history_frozen``, ``LOCK_LOSSES`` and
+``HISTORY_POINTER`` change one cycle after the lock decision or update that
+changes them. Unused bits of every register read as zero, and writes to
+them are ignored. ``clear_status`` clears ``fifo_overflow``,
+``fifo_underflow``, ``packet_error`` and ``LOCK_LOSSES``. ``release_history`` clears
 ``history_frozen``. ``x_locked`` reads 1 once X first has loaded the Y arms,
-and is cleared by a load or a reset.
+and is cleared by a load or a reset. A ``cfg_clk`` reset clears
+``packet_error``, and a ``dsp_clk`` reset alone keeps it.
 
 ``LOCK_LOSSES`` counts the losses of lock, the events that freeze the
 history while ``keep_snapshots`` is clear, as the Mindoro-EQ specification
@@ -376,7 +381,8 @@ Requests that meet
      - the ``dsp_clk`` copy changes in the cycle the request lands, and
        every block from the next cycle on uses the new value; blocks in the
        slice pipeline keep the radius they were filtered with only as far
-       as the slice registers it
+       as the slice registers it. A new ``STEP`` applies to the
+       accumulator updates from the second cycle on
    * - write of ``INIT_TAP``
      - changes only the stored initial taps; the taps in use change at the
        next load
@@ -405,6 +411,11 @@ Requests that meet
      - the taps load, and ``tap_data`` carries them while still frozen
    * - X first load and ``load_taps``
      - ``load_taps`` wins and restarts X first
+   * - ``load_taps`` and a lock decision in the same cycle
+     - the decision counts as the first block of the restarted search
+   * - ``release_history`` and a due snapshot in the same cycle, history
+       frozen
+     - the snapshot is not written
    * - request in flight when ``dsp_rst_n`` falls
      - abandoned; a write is covered by the replay, a read is reissued
        after it and answered, and ``clear_status`` or ``release_history``

@@ -121,7 +121,7 @@ either side of the FIFO is in reset or being flushed. Each side sends a
 running flag to the other through a synchronizer, holds its pointer at zero
 while either side is in reset, and the write side takes words again about
 3 cycles after both run. A flush clears ``fifo_overflow`` and sets neither
-sticky bit.
+sticky bit. An ``adc_clk`` reset may set ``fifo_underflow``.
 
 Window builder
 ~~~~~~~~~~~~~~
@@ -219,10 +219,9 @@ zero trits and no adaptation.
 An update happens only when the sum carries at least one valid slice, the
 block is not frozen and no tap load takes the cycle. Windows captured
 before freeze is lifted, or before a load, never update the taps. Their
-gradients are still in the slice and sum pipelines for up to ten cycles, so
-the tap update ignores the gradients of the ten cycles that follow the lift
-or the load. Freeze stops every update from the cycle after the
-``dsp_clk`` copy of ``CONTROL.freeze`` is set. After it is cleared, the first
+gradients are still in the slice and sum pipelines for up to ten cycles,
+and the tap update discards them. Freeze stops every update from the cycle
+after the ``dsp_clk`` copy of ``CONTROL.freeze`` is set. After it is cleared, the first
 update applies the first window captured after that cycle.
 
 **Load.** A load (command ``load_taps``, and the replay after a ``dsp_clk``
@@ -454,8 +453,13 @@ slices take 40 more edges to drain their pipeline, and then closes the
 eight slice gates. Clearing it opens the gates, gives the slices 4 edges,
 and sends windows again from the next block. Clearing sleep while the
 slices still drain returns at once, and setting it while they wake starts
-the drain again. ``STATUS.asleep`` is set while the gates are closed. When
-sleep is cleared during the drain, whether the outputs of the windows still
+the drain again. Counted in cycles after the one in which the write lands,
+setting sleep lets the slices capture windows in the next three cycles and
+makes the top ignore every slice output from the second cycle on. Clearing
+it uses them again from the second cycle and sends the first window to the
+slices in the eighth cycle, or in the fourth if they were still draining,
+when a word is read then. ``STATUS.asleep`` is set while the gates are
+closed. When sleep is cleared during the drain, whether the outputs of the windows still
 in flight are used or ignored is free; the first window sent after the wake
 is used. The top ignores every slice output while the slices
 sleep or drain, and ``symbol_valid`` stays low. The gated idle state is no
