@@ -4,10 +4,12 @@ Mindoro-EQ interface
 This page gives what you see at the ports and registers of Mindoro-EQ,
 fully enough to verify the block from it. The arithmetic and the timing
 behind it are in the Mindoro-EQ specification. It describes the function
-of release 1.3, which differs from that of releases 1.1 and 1.2 only in
-``CONTROL.keep_snapshots`` and the revision in ``ID``. Release 1.1 differs
-from release 1.0 only in the revision and the ``LOCK_LOSSES`` register. The
-RTL under ``rtl/`` holds release 1.3, which release 1.3.1 keeps.
+of release 1.4. Release 1.3 differs from releases 1.1 and 1.2 in
+``CONTROL.keep_snapshots`` and the revision in ``ID``, and release 1.4
+differs from release 1.3 only in the count of the tap history, which takes
+every X first Y load (Mindoro-EQ specification, Tap update). Release 1.1
+differs from release 1.0 only in the revision and the ``LOCK_LOSSES``
+register. The RTL under ``rtl/`` holds release 1.4.
 
 Top ports
 ---------
@@ -272,8 +274,9 @@ Registers
      - ``ID``
      - RO
      - ``0x4D51_0200 + TAPS``
-     - ``[7:0]`` taps per arm, ``[15:8]`` revision (2 at release 1.3, 1
-       at releases 1.1 and 1.2, 0 at release 1.0), ``[31:16]`` block identity
+     - ``[7:0]`` taps per arm, ``[15:8]`` revision (2 at releases 1.3 and
+       1.4, 1 at releases 1.1 and 1.2, 0 at release 1.0), ``[31:16]`` block
+       identity
    * - ``0x0001``
      - ``CONTROL``
      - RW

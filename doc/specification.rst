@@ -16,15 +16,18 @@ partitions, ``eq_slice``, each produce one symbol per polarization per cycle.
 Ports, registers and the configuration packets are given in the interface
 description (Mindoro-EQ interface).
 
-This specification describes the function of release 1.3. Release 1.3 adds
-bit 3 of ``CONTROL``, ``keep_snapshots``, which keeps the tap history running
-through a loss of lock (see Lock detector), and reads revision 2 in
-``ID[15:8]``. It changes the release 1.2 layout of the top in metal alone,
-on its spare cells, and the slice stays as it is. The RTL under ``rtl/`` is
-that of release 1.3, which is release 1.2's RTL with the patch
-``eco/release_1_3.patch`` applied. Release 1.3.1 has the same function and
-layout, and makes the function hold at the 1.1 GHz grade's clocks (see
-Clocks).
+This specification describes the function of release 1.4. Release 1.3
+added bit 3 of ``CONTROL``, ``keep_snapshots``, which keeps the tap history
+running through a loss of lock (see Lock detector), and reads revision 2 in
+``ID[15:8]``. It changed the release 1.2 layout of the top in metal alone,
+on its spare cells, and the slice stayed as it was. Release 1.3.1 has the
+same function and layout, and makes the function hold at the 1.1 GHz grade's
+clocks (see Clocks). Release 1.4 counts the X first Y load as an update for
+the tap history in every case, as Tap update gives, where release 1.3 counted
+it only when a window updated the X arms in the same slot. It changes the
+release 1.3 layout of the top in metal alone, and keeps revision 2, because
+the function that this specification gives for that revision is unchanged.
+The RTL under ``rtl/`` is that of release 1.4.
 
 Release 1.1 added a count of the losses of lock (``LOCK_LOSSES``, address
 ``0x000A``) and the revision in ``ID[15:8]``. It was built as an ECO on the
@@ -54,6 +57,10 @@ notes and by the sign-off record of each release, never from the device.
    * - 1.3
      - 2
      - adds ``CONTROL.keep_snapshots``
+   * - 1.4
+     - 2
+     - the function of release 1.3, with every X first Y load counted for
+       the tap history
 
 Sizing parameter
 ----------------

@@ -7,12 +7,15 @@ description. It is written from those documents, not from the RTL. Every run
 starts with the resets at their minimum lengths, prints one line per phase,
 and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
-This page describes the bench of release 1.3.1. The RTL under ``rtl/`` is
-that of release 1.3, whose function release 1.3.1 keeps. Release 1.3 was
-first delivered as the patch ``eco/release_1_3.patch`` on the release 1.2
-sources. Release 1.3.1 folds it into ``rtl/`` and ``tb/``, and ``make
-check-fold`` shows that ``rtl/`` equals release 1.2's RTL with the patch
-applied and lists how the bench has changed since. The case data under
+This page describes the bench of release 1.4. The RTL under ``rtl/`` is
+that of release 1.4, which counts the X first Y load as an update of the tap
+history (see Release 1.4 bench). Release 1.3 was first delivered as the patch
+``eco/release_1_3.patch`` on the release 1.2 sources, and release 1.3.1
+folded it into ``rtl/`` and ``tb/``. The RTL and bench changes of release
+1.4 are the patch ``eco/release_1_4.patch`` on those of release 1.3.1
+(commit 0d0d6f3). ``make check-fold`` shows that release 1.3.1's RTL equals
+release 1.2's with the release 1.3 patch applied, and that ``rtl/`` and
+``tb/`` equal release 1.3.1's with the release 1.4 patch applied. The case data under
 ``tests/cases`` are locked, and the sign-off command's lock check compares
 them with the locked copies. The bench is not locked in release 1.3.1. It
 was changed to hold at either clock grade (see Clocks and Release 1.3.1
@@ -312,7 +315,9 @@ Runs
        The lift, whose first update uses new windows only. A load, a ``STEP``
        write and a ``RADIUS`` write during adaptation, a freeze and lift with
        no load between, and a freeze and a load back to back. Last, every
-       accumulator is driven past both of its limits (see below).
+       accumulator is driven past both of its limits (see below), and the X
+       first lock is made while frozen and before a gap in the samples (see
+       Release 1.4 bench).
      - R5
    * - ``+test=history``
      - snapshots every third update until lock is lost on zero samples. The
@@ -651,6 +656,57 @@ catches the first and the third (see Release 1.3.1 bench):
 - ``eq_tap_update``, the reset value of ``sum_valid`` inverted (seed 3,
   control).
 
+Release 1.4 bench
+-----------------
+
+The Mindoro-EQ specification (Tap update, X first) counts the Y load as an
+update for the tap history, in its slot even when window ``b+1`` is not
+valid or the block is frozen. Release 1.3 counted it only when window
+``b+1`` updated the X arms in the same slot. Two checks at the end of
+``freeze`` drive clean QPSK at the CMA radius: every component is +14 or -14
+at the samples that the centre tap takes, with signs from a fixed hash of the
+symbol index, and zero at the samples between. With a centre tap of 64 every
+block is good, so the X lock falls on block 63 in both, which each check
+confirms through the bench model before it reads the history.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it checks
+     - on the release 1.3 RTL
+   * - X first lock while frozen, ``SNAPSHOT_INTERVAL`` 1
+     - ``CONTROL`` 0x5 and a load of taps whose X arms hold the centre spike
+       and values on the taps that see only the zero samples, one real and
+       one imaginary part at -128. After 100 blocks ``x_locked`` is set, the
+       ``TAP`` registers equal the Y arms that the specification's formula
+       gives (conjugated, reversed, ``yx`` negated, -128 saturating to 127),
+       ``HISTORY_POINTER`` has advanced by one, and the entry at the old
+       pointer holds those taps in all four arms, ``HISTORY[2]`` and
+       ``HISTORY[3]`` first.
+     - "HISTORY_POINTER 00000000, expected 00000001, so the Y load wrote no
+       snapshot"
+   * - X first lock before a gap, ``SNAPSHOT_INTERVAL`` 8
+     - adaptation running, 64 words, a gap of 40 cycles so that the Y load
+       has a slot of its own, then 7 words: 72 updates, so the pointer
+       advances by 9, the ninth entry holds the taps at the end and the
+       eighth the model's taps after window 63 with the Y arms as programmed
+     - "HISTORY_POINTER 00000008, expected 00000009 for 72 updates", seen
+       with the first check taken out of a copy of the bench, since that
+       check stops the run first
+
+Both pass on ``rtl/`` at 1.0 and 0.909 ns. On the release 1.3 RTL the first
+failed in the sign-off command's bench at both grades, and the second, run in
+the four-state simulator at 1.0 ns, failed as the table gives. With ``TAPS = 7`` in a copy of the sources,
+and the cases written again by the reference model for that count, the whole
+bench passed on the release 1.4 RTL and only ``freeze`` failed on the release
+1.3 RTL. On changed copies of the release 1.4 RTL, a negation without
+saturation in the Y load fails the ``TAP`` comparison, and an update mark
+taken one cycle early, so that the snapshot holds the taps before the load,
+fails the entry comparison. The reference model counts the Y load the same
+way, and the cases that it writes are unchanged: none of them makes an X lock
+while frozen or before a gap.
+
 Release 1.3.1 bench
 -------------------
 
@@ -900,6 +956,12 @@ Checks not made
 - Configuration writes land at a cycle that the ports do not show. The
   landing is searched, and only the freeze and lift pair and the writes of
   a sleep and its wake are pinned against each other.
+- In the gap check the window after the gap is ``b+1`` by count, and it
+  updates all four arms in the RTL, the reference model and the bench model.
+  The specification says that both outputs adapt from window ``b+2`` on,
+  which reads as the window after the Y load's slot only when no window is
+  missing. The check's pointer and entries do not depend on it, and its
+  final ``TAP`` comparison follows the model.
 - ``x_first`` is read at reset and at each load. Every bench write of
   ``CONTROL.x_first`` is followed by ``load_taps``, so a design that applied
   it at once would pass.

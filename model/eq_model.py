@@ -692,9 +692,9 @@ class Equalizer:
             self.acc = x_first_load(self.acc)
             self.x_load_pending = False
             self.y_adapting = True
+            updated = True
             if entry is not None and not entry['frozen'] and not self.freeze:
                 self.acc = tap_update(self.acc, entry['sums'], self.step_size, arms=(0, 1))
-                updated = True
         elif entry is not None and not entry['frozen'] and not self.freeze:
             arms = range(ARMS) if self.y_adapting else (0, 1)
             self.acc = tap_update(self.acc, entry['sums'], self.step_size, arms=arms)

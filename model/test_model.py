@@ -334,6 +334,21 @@ def test_freeze_and_load():
     check('loaded taps in use after the loop latency', blocks[m.LATENCY - 1].taps, initial)
 
 
+def test_y_load_counts_as_update():
+    # zero samples at this RADIUS give an X metric of 384, a good block at threshold 0x1FF
+    initial = m.centre_spike()
+    initial[0, 1] = (12, -128)
+    initial[1, 3] = (-128, 7)
+    equalizer = m.Equalizer(radius=24 * 128, lock_threshold=0x1FF, freeze=True, snapshot_interval=1,
+                            initial_taps=initial)
+    equalizer.load()
+    blocks = equalizer.run([0] * 100)
+    check('frozen X lock reached on zero samples', any(b.event == 'x_lock' for b in blocks), True)
+    check('the frozen Y load writes one snapshot', equalizer.history_pointer, 1)
+    check('the snapshot holds the loaded Y arms', equalizer.history[0],
+          m.taps_of(m.x_first_load(m.load_accumulators(initial))))
+
+
 def burst_words(bursts, burst=20, period=88):
     """Channel words in bursts among zero words: at RADIUS 0 each burst loses lock and the
     zero words after it lock again."""
@@ -410,7 +425,7 @@ TESTS = [
     test_unwrap_hand, test_fir_hand, test_cma_hand, test_fourth_hand, test_derotate_hand,
     test_tap_update_hand, test_x_first_load_hand, test_packing, test_window_builder,
     test_lock_detector, test_vectorized_slices, test_block_level, test_snapshots,
-    test_freeze_and_load, test_lock_losses,
+    test_freeze_and_load, test_y_load_counts_as_update, test_lock_losses,
     test_checks_catch_errors,
 ]
 

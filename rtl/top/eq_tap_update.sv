@@ -129,7 +129,7 @@ module eq_tap_update
     if (rst) begin
       update_event <= 1'b0;
     end else begin
-      update_event <= update;
+      update_event <= update | y_load;
     end
   end
 
