@@ -21,7 +21,7 @@ design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 eq_slice_RTL ?= $(call design_files,eq_slice)
 
 # The top's layout is synthesized from release 1.2's RTL (eco/rules.mk), on which
-# release 1.3 is a metal-only change. Continuous integration synthesizes rtl/ instead.
+# releases 1.3 and 1.4 are metal-only changes. Continuous integration synthesizes rtl/ instead.
 mindoro_eq_RTL ?= $(patsubst rtl/%,$(RELEASE_1_2_SRC)/rtl/%,$(call design_files,mindoro_eq))
 
 # Run a stage only when its inputs changed
@@ -166,11 +166,11 @@ PICTURE_LAYERS_mindoro_eq = 40:4060d0 60:d03030 70:2ca02c 90:d8d8d8
 PICTURE_LAYERS_eq_slice = 40:4060d0 60:d03030 70:2ca02c
 PICTURE_WIDTH_mindoro_eq = 960
 PICTURE_WIDTH_eq_slice = 360
-# The top is drawn from the release 1.3 ECO's stream.
+# The top is drawn from the release 1.4 ECO's stream.
 PICTURE_GDS_eq_slice = $(BUILD)/eq_slice/final.gds
-PICTURE_GDS_mindoro_eq = $(BUILD)/mindoro_eq_1_3/final.gds
+PICTURE_GDS_mindoro_eq = $(BUILD)/mindoro_eq_1_4/final.gds
 .PHONY: pictures
-pictures: gds-eq_slice gds-mindoro_eq_1_3
+pictures: gds-eq_slice gds-mindoro_eq_1_4
 	$(foreach level,eq_slice mindoro_eq,klayout -zz -r scripts/picture.py -rd gds=$(PICTURE_GDS_$(level)) \
 	    -rd out=runs/$(level).png -rd width=$(PICTURE_WIDTH_$(level)) -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	    -rd layers="$(PICTURE_LAYERS_$(level))" &&) true
@@ -205,6 +205,9 @@ readback-damaged: handoff-eq_slice
 # Release 1.3, a metal-only ECO on the routed top of release 1.2
 include flow/mindoro_eq/eco_1_3.mk
 
+# Release 1.4, a metal-only ECO on the routed top of release 1.3
+include flow/mindoro_eq/eco_1_4.mk
+
 # Continuous integration
 # The model's self-test, the function checks of both levels with coverage, the benches
 # at the 1.1 GHz grade's clocks,
@@ -233,18 +236,19 @@ CI_TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/le
 
 # Sign-off
 # The slice and the release 1.2 top from their sources to GDS and views, the release 1.3
-# ECO on that top (which must be release 1.2's routed DEF), the sign-off command on the
-# slice and on the release 1.3 top, then the project's own target checks and the
+# ECO on that top (which must be release 1.2's routed DEF) and the release 1.4 ECO on
+# the release 1.3 top (which must be release 1.3's routed DEF), the sign-off command on
+# the slice and on the release 1.4 top, then the project's own target checks and the
 # read-back of the hand-off views, the top's shift views among them.
 # SIGNOFF_OPTIONS may add, for example, --release, --record or -j 8.
 SIGNOFF_OPTIONS ?=
 .PHONY: signoff
-signoff: handoff-eq_slice handoff-mindoro_eq_1_3 synth-mindoro_eq_1_3 masks-mindoro_eq_1_3
+signoff: handoff-eq_slice handoff-mindoro_eq_1_4 synth-mindoro_eq_1_4 masks-mindoro_eq_1_4
 	signoff run signoff/eq_slice.toml $(SIGNOFF_OPTIONS)
-	signoff run signoff/mindoro_eq_1_3.toml $(SIGNOFF_OPTIONS)
-	$(MAKE) checks-1_3 check-pins-1_3 spare-inventory-1_3
-	$(MAKE) readback-eq_slice TOP_RESULTS=$(ECO_1_3)
-	$(MAKE) readback-mindoro_eq_1_3 readback-shift-mindoro_eq_1_3
+	signoff run signoff/mindoro_eq_1_4.toml $(SIGNOFF_OPTIONS)
+	$(MAKE) checks-1_4 check-pins-1_4 spare-inventory-1_4
+	$(MAKE) readback-eq_slice TOP_RESULTS=$(ECO_1_4)
+	$(MAKE) readback-mindoro_eq_1_4 readback-shift-mindoro_eq_1_4
 
 .PHONY: clean-%
 clean-%:

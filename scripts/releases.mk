@@ -24,7 +24,7 @@ define release_build
 	cd $(RELEASES)/source_$(1) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD make $(3)
 endef
 
-.PHONY: release-1_0 release-1_1 release-1_2 release-1_3 releases
+.PHONY: release-1_0 release-1_1 release-1_2 release-1_3 release-1_4 releases
 release-1_0:
 	$(call release_build,1_0,$(RELEASE_1_0_COMMIT),handoff-eq_slice handoff-mindoro_eq,build)
 
@@ -34,14 +34,16 @@ release-1_1: release-1_0
 release-1_2:
 	$(call release_build,1_2,$(RELEASE_1_2_COMMIT),handoff-eq_slice handoff-mindoro_eq,build_1_2)
 
-# Release 1.3 is the ECO that this checkout builds on the release 1.2 top, which it
-# synthesizes from release 1.2's RTL, in its own build folder.
+# Releases 1.3 and 1.4 are the ECOs that this checkout builds on the release 1.2 top,
+# which it synthesizes from release 1.2's RTL, in its own build folder.
 release-1_3: gds-mindoro_eq_1_3 gds-eq_slice
+
+release-1_4: gds-mindoro_eq_1_4 gds-eq_slice
 
 # Compare the rebuilt layouts with the releases
 # The routed DEFs must be the same files, and the GDS the same geometry layer by layer,
 # since the GDS writer stamps the time.
-releases: release-1_1 release-1_2 release-1_3
+releases: release-1_1 release-1_2 release-1_3 release-1_4
 	cd $(RELEASES)/build && sha256sum -c $(CURDIR)/runs/releases/files.sha256
 	$(KLAYOUT_PYTHON) scripts/gds_layers.py $(RELEASES)/build/eq_slice/final.gds --reference runs/releases/eq_slice.layers
 	$(KLAYOUT_PYTHON) scripts/gds_layers.py $(RELEASES)/build/mindoro_eq/final.gds --reference runs/releases/mindoro_eq_1_0.layers
@@ -52,6 +54,8 @@ releases: release-1_1 release-1_2 release-1_3
 	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/releases/files_1_3.sha256
 	$(KLAYOUT_PYTHON) scripts/gds_layers.py $(BUILD)/eq_slice/final.gds --reference runs/releases/eq_slice_1_2.layers
 	$(KLAYOUT_PYTHON) scripts/gds_layers.py $(BUILD)/mindoro_eq_1_3/final.gds --reference runs/releases/mindoro_eq_1_3.layers
+	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/releases/files_1_4.sha256
+	$(KLAYOUT_PYTHON) scripts/gds_layers.py $(BUILD)/mindoro_eq_1_4/final.gds --reference runs/releases/mindoro_eq_1_4.layers
 
 # Drop-in check of this layout's abstracts
 # Outline, pins, their layers and shapes, the order along each edge and the supply pins

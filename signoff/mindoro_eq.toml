@@ -1,9 +1,9 @@
 include = ["signoff/mindoro_eq.limits.toml", "signoff/mindoro_eq.bumps.toml", "signoff/mindoro_eq.common.toml"]
 design = "designs/mindoro_eq.json"
 
-# The function checks of release 1.3 and the early runs read this file. Its layout files
+# The function checks of release 1.4 and the early runs read this file. Its layout files
 # are the release 1.2 top, on which the release is built; the release itself is signed
-# off by mindoro_eq_1_3.toml.
+# off by mindoro_eq_1_4.toml.
 [files]
 synth = "build/mindoro_eq/synth.v"
 def = "build/mindoro_eq/final.def"

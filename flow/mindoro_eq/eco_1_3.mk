@@ -129,28 +129,6 @@ check-pins-1_3: handoff-eq_slice handoff-mindoro_eq_1_3
 	$(PYTHON) scripts/lef_pins.py $(BUILD)/eq_slice/eq_slice.lef --reference runs/releases/eq_slice.pins
 	$(PYTHON) scripts/lef_pins.py $(ECO_1_3)/mindoro_eq.lef --reference runs/releases/mindoro_eq_1_1.pins
 
-# Extra rule-deck draws on the release 1.3 top
-# Fixed before the runs: seeds 5 and 11, about an hour each, side by side at three
-# cores each. A seed draws the same windows on layouts this alike, and on release 1.2
-# the default draw with these two read 35 of the 40 windows that hold the ECO's cells
-# and wires, as many as any pair of the four seeds drawn there. The count of the ECO's
-# windows that the default draw and the seeds read, and the list of those unread,
-# follow the runs.
-DRC_SEEDS_1_3 = 5 11
-DRC_DIE_1_3 = 452.736 282.96
-DRC_GRID_1_3 = 46 29
-.PHONY: drc-seeds-1_3
-drc-seeds-1_3: gds-mindoro_eq_1_3
-	@mkdir -p $(BUILD)/so
-	pids=""; for seed in $(DRC_SEEDS_1_3); do \
-	    signoff run signoff/mindoro_eq_1_3.toml --only drc --seed $$seed -j 3 --out $(BUILD)/so/drc_1_3_s$$seed \
-	        > $(BUILD)/so/drc_1_3_s$$seed.log 2>&1 & pids="$$pids $$!"; \
-	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	tail -n 3 $(addprefix $(BUILD)/so/drc_1_3_s,$(addsuffix .log,$(DRC_SEEDS_1_3))); test $$failed -eq 0
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(BUILD)/signoff/mindoro_eq-1_3 $(addprefix $(BUILD)/so/drc_1_3_s,$(DRC_SEEDS_1_3)) \
-	    --objects $(ECO_1_3)/reports/eco_objects.txt --die $(DRC_DIE_1_3) --grid $(DRC_GRID_1_3) \
-	    2>&1 | tee $(ECO_1_3)/reports/drc_windows.txt
-
 # Spare cells of release 1.3, used and free by region
 .PHONY: spare-inventory-1_3
 spare-inventory-1_3: eco-mindoro_eq_1_3
