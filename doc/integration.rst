@@ -9,19 +9,26 @@ macros. It runs at 1.0 GHz on ``dsp_clk``. Ports and registers are in the
 Mindoro-EQ interface description, and the arithmetic, clocks and resets in the
 Mindoro-EQ specification.
 
-Release 1.3 is the current layout. It changes the routed top of release 1.2
-in metal alone: ``CONTROL`` gains bit 3, ``keep_snapshots``, and ``ID[15:8]``
-reads revision 2 (Mindoro-EQ specification, Registers). Every cell of the top
-stays where release 1.2 placed it, the change is made from 19 of its spare
-cells, and only M1 to M5 and the vias V1 to V4 differ from release 1.2 (see
-Release 1.3 masks). The slice is release 1.2's, its GDS equal layer by layer.
-The outline, pins, pin order, pin layers, budgets, clocks and supply feed of
-both levels are those of release 1.2, which kept release 1.1's. Its layout
-code is commit 5e72b6e, and ``make signoff`` from a clean clone into an empty
-build folder rebuilt the release 1.2 top byte for byte, built the ECO on it
-and gave SIGNOFF PASS for the slice and the release 1.3 top, then
-``--release`` at both (runs/release_1_3.rst). Figures below are those of
-release 1.3 unless a table says otherwise.
+Release 1.4 is the current layout. It changes the routed top of release 1.3
+in metal alone, so that the tap history counts every X first Y load as an
+update (Mindoro-EQ specification, Tap update). ``ID[15:8]`` still reads
+revision 2, so software cannot tell release 1.4 from release 1.3 by the
+device. Every cell of the top stays where release 1.2 placed it, the change
+is made from two spare cells, and only M1 to M5 and the vias V1 to V4 differ
+from release 1.3 (see Release 1.4 masks). The slice is release 1.2's, its GDS
+equal layer by layer. The outline, pins, pin order, pin layers, budgets,
+clocks and supply feed of both levels are those of release 1.2, which kept
+release 1.1's. Its layout code is commit 3e75577, and ``make signoff`` from a
+clean clone into an empty build folder rebuilt the release 1.2 top and the
+release 1.3 top byte for byte, built the release 1.4 ECO on them and gave
+SIGNOFF PASS for the slice and the release 1.4 top, then ``--release`` at
+both (runs/release_1_4.rst). Figures below are those of release 1.4 unless a
+table says otherwise.
+
+Release 1.3 changed the routed top of release 1.2 in metal alone:
+``CONTROL`` gained bit 3, ``keep_snapshots``, and ``ID[15:8]`` reads
+revision 2 (Mindoro-EQ specification, Registers), made from 19 spare cells.
+Its layout code is commit 5e72b6e (runs/release_1_3.rst).
 
 Release 1.2 rebuilt both levels from RTL with the release 1.1 function
 (``ID`` revision 1), recovered hold buffers, area and power, and put in the
@@ -43,15 +50,17 @@ only.
 Hand-off views
 --------------
 
-``make handoff-eq_slice`` and ``make handoff-mindoro_eq_1_3`` build the views
-of release 1.3 from a clean checkout into the build folder. Nothing under
+``make handoff-eq_slice`` and ``make handoff-mindoro_eq_1_4`` build the views
+of release 1.4 from a clean checkout into the build folder. Nothing under
 ``build/`` is committed. Build the slice first, because the top reads the
 slice's abstract, timing views and stream, and its stages stop on a missing
-input. ``make signoff`` builds them in that order. The release 1.3 top's views
-have the names of the table below under ``build/mindoro_eq_1_3/``, with its
+input. ``make signoff`` builds them in that order. The release 1.4 top's views
+have the names of the table below under ``build/mindoro_eq_1_4/``, with its
 netlist in ``final.v``, and its shift views come from ``make
-views-shift-mindoro_eq_1_3``. The names under ``build/mindoro_eq/`` are those
-of the release 1.2 top, which the ECO starts from. The earlier released
+views-shift-mindoro_eq_1_4``. The names under ``build/mindoro_eq/`` are those
+of the release 1.2 top, from which the ECOs start, and ``build/mindoro_eq_1_3/``
+holds the release 1.3 top's routed DEF, netlist and GDS (its views come from
+``make handoff-mindoro_eq_1_3``). The earlier released
 layouts come from ``make releases``, which runs the commits of releases 1.0
 and 1.1 into ``build/releases/build/`` (release 1.1's top under
 ``mindoro_eq_1_1/``, with its netlist in ``eco.v``) and the commit of release
@@ -88,7 +97,7 @@ and 1.1 into ``build/releases/build/`` (release 1.1's top under
      - ``build/eq_slice/views/eq_slice_{func,shift}.sdc``
      - ``build/mindoro_eq/views/mindoro_eq_{func,shift}.sdc``, and
        ``mindoro_eq_capture.sdc`` from ``make views-shift-mindoro_eq``.
-       Release 1.3 has one file a mode and corner: these names for slow,
+       Releases 1.3 and 1.4 have one file a mode and corner: these names for slow,
        and ``mindoro_eq_{func,shift,capture}_{fast,typical}.sdc`` (see
        Constraints of each corner)
    * - mean clock insertion at SS
@@ -111,9 +120,9 @@ LEF and each corner's Liberty view in the timer with a host netlist (the top's
 netlist for the slice, a wrapper of one instance for the top), each corner's
 SPEF with the level's netlist, the SDC of each mode, and the GDS in the layout
 viewer. The three SPEF files of a level come from the kit's single set of RC
-rules and differ only in rounding. The release 1.3 top passed ``make
-readback-mindoro_eq_1_3`` (11 of 11 views, the GDS among them) and ``make
-readback-shift-mindoro_eq_1_3`` (4 of 4).
+rules and differ only in rounding. The release 1.4 top passed ``make
+readback-mindoro_eq_1_4`` (11 of 11 views, the GDS among them) and ``make
+readback-shift-mindoro_eq_1_4`` (4 of 4), as the release 1.3 top had.
 
 The timing-model writer leaves out every exception given with ``-to`` or
 ``-through``, and the functional views of the top carry no arc on
@@ -221,18 +230,18 @@ Constraints of each corner
 A port budget counts from the mean clock arrival at the registers of its clock,
 and the written constraints name one register whose arrival stands for that
 mean (``-reference_pin``). The register nearest the mean is another one at
-each corner, so release 1.3 writes the constraints of each mode for each
+each corner, so release 1.4 writes the constraints of each mode for each
 corner. The slow corner's file keeps the mode's name
 (``mindoro_eq_func.sdc``), and the fast and typical files add the corner
 (``mindoro_eq_func_fast.sdc``, ``mindoro_eq_func_typical.sdc``). Load the file
-of the corner that your session times. ``make views-mindoro_eq_1_3`` writes
-the functional and shift files, and ``make views-shift-mindoro_eq_1_3`` the
+of the corner that your session times. ``make views-mindoro_eq_1_4`` writes
+the functional and shift files, and ``make views-shift-mindoro_eq_1_4`` the
 capture files.
 
 The reference register is chosen as the sign-off timer chooses it. For each
 mode and corner an openroad session reads the routed top, the parasitics
 extracted with the cut resistances of sign-off's extraction
-(``build/mindoro_eq_1_3/reference.spef``) and the mode's source constraints,
+(``build/mindoro_eq_1_4/reference.spef``) and the mode's source constraints,
 whose procedure picks the register. The SRAMs and the slices take no part,
 because their masters are blocks. The place-and-route tool then writes the
 constraints with that register in every ``-reference_pin``. Its own pick is
@@ -246,7 +255,7 @@ although ``scan_en`` opens that gate. Each choice is kept in
 have one file a mode, with the register that the place-and-route tool picked
 at the slow corner.
 
-.. list-table:: Reference registers of release 1.3 (views and shift views of release 1.3)
+.. list-table:: Reference registers of release 1.4 (views and shift views of release 1.4)
    :header-rows: 1
 
    * - mode and clock
@@ -256,7 +265,7 @@ at the slow corner.
    * - ``func``, ``dsp_clk``
      - ``u_carrier_phase.rotate[1][1][27]``
      - ``u_carrier_phase.vector[2][0][26]``
-     - ``u_symbol_output.symbol_data[61]``
+     - ``u_carrier_phase.rotate[1][0][14]``
    * - ``func``, ``adc_clk``
      - ``u_adc_capture.capture_data[291]``
      - ``u_adc_capture.capture_data[62]``
@@ -268,12 +277,14 @@ at the slow corner.
    * - ``shift`` and ``capture``, ``scan_clk``
      - ``u_config.config_init_taps[115]``
      - ``u_tap_history.ram_write_data[254]``
-     - ``u_carrier_phase.rotate[3][0][37]``
+     - ``u_symbol_output.symbol_data[82]``
 
 The table gives the register instances, and the reference is the clock pin
-``CLK`` of each. A timing run of the sign-off command on release 1.3
-(``--only timing``) read the same register in every port delay of each mode
-and corner. Each of the nine
+``CLK`` of each. The sign-off run of release 1.4 read the same register in
+every port delay of each mode and corner. Release 1.3 had the same registers
+but at typical, where ``u_symbol_output.symbol_data[61]`` (``func``) and
+``u_carrier_phase.rotate[3][0][37]`` (test modes) lay nearest a mean that
+has since moved by a fraction of a picosecond. Each of the nine release 1.3
 files was read once in the timer with the top's netlist and the parasitics
 of its corner. Every file loaded without a warning, and each of its
 ``-reference_pin`` entries (574 in ``func``, 1,354 in each test mode) named a
@@ -299,7 +310,9 @@ pin of the netlist:
      - +5,468.1, +9.6
      - +5,278.8, +13.7
 
-These slacks use the views' parasitics (see Open items), not sign-off's.
+These slacks use the views' parasitics (see Open items), not sign-off's. The
+read-back of release 1.4 gave +5.3 and +17.0 ps for the slow ``func`` file
+and +4,953.9 and +17.0 ps for the slow ``capture`` file, as above.
 
 Port budgets
 ------------
@@ -486,14 +499,14 @@ modes have no exception. The reset pins are the only pins with exceptions of
 their own. Each functional view gives them a setup arc against their domain's
 clock and no hold arc, so the hold exception survives.
 
-In release 1.3 the setup tables of the three reset pins hold the block's part
+In releases 1.3 and 1.4 the setup tables of the three reset pins hold the block's part
 of the bound, ``set_max_delay 1000 -ignore_clock_latency``: for each pair of
 clock-pin and reset-pin slew, the delay from the pin to the first stage of its
 synchronizer plus that stage's setup time, without the clock latency inside
 the block. The model writer alone had credited that latency to the pin, which
 gave a negative setup time.
 
-.. list-table:: Reset setup at the smallest slews, rising and falling pin (ps, views stage of release 1.3)
+.. list-table:: Reset setup at the smallest slews, rising and falling pin (ps, views stage of releases 1.3 and 1.4, equal to 0.01 ps)
    :header-rows: 1
 
    * - pin
@@ -544,7 +557,7 @@ value off the 1,000 ps, and the rest is left for the chip's wire to the pin.
      - ``set_max_delay 1000 -ignore_clock_latency -to`` the pins
        ``INST/dsp_rst_n``, ``INST/adc_rst_n`` and ``INST/cfg_rst_n``
      - each reset pin is asynchronous to every clock. With the release 1.3
-       views the bound keeps the whole path from the chip's source to the
+       and 1.4 views the bound keeps the whole path from the chip's source to the
        synchronizer's first stage within one cycle, as the block's
        constraints keep its own part
    * - ``func``
@@ -556,8 +569,8 @@ In the test modes the reset pins are timed against ``scan_clk`` like any other
 input, since ``scan_mode`` holds every reset released. The two reset
 constraints were tried once in the timer on the release 1.0 functional slow
 view in a wrapper of one instance: the bound replaced the setup check of
-``dsp_rst_n``, and no hold check was left on it. On the release 1.3 slow view,
-with a zero delay to each pin, the bound left 773.4 ps for ``dsp_rst_n``,
+``dsp_rst_n``, and no hold check was left on it. On the release 1.3 slow view
+(whose reset tables release 1.4 keeps), with a zero delay to each pin, the bound left 773.4 ps for ``dsp_rst_n``,
 819.3 ps for ``adc_rst_n`` and 822.1 ps for ``cfg_rst_n``, each 1,000 ps less
 the larger of its two table values, and no hold path.
 
@@ -728,9 +741,9 @@ Take them again from any later netlist before you generate patterns.
 Every functional flop is on a chain, 30,214 in all; the other 275 are tied
 spare flops. The longest chain takes 3,397 shift cycles, 34.0 us at 100 MHz.
 Release 1.3 put its two new registers, spare flops, on chains 9 and 11, each
-behind a spare inverter that keeps the chain's polarity; the lengths and
-polarities above are those that the scan check traced on the release 1.3
-netlist.
+behind a spare inverter that keeps the chain's polarity. Release 1.4 adds no
+flop; the lengths and polarities above are those that the scan check traced
+on the release 1.4 netlist.
 
 Spare cells
 ~~~~~~~~~~~
@@ -747,10 +760,12 @@ location and orientation of every spare cell, as ``spares.tsv`` beside each
 level's last DEF. A fix in a slice changes all eight copies alike.
 
 Release 1.3 took 19 cells of four top groups, and two of its spare flops are
-now on chains 9 and 11. ``make spare-inventory-1_3`` lists every spare cell of
-the release 1.3 top as used or free. What is left for the next fix:
+now on chains 9 and 11. Release 1.4 took two more, an inverter of group
+``update_10`` and the AO22 of group ``update_5``. ``make
+spare-inventory-1_4`` lists every spare cell of the release 1.4 top as used
+or free. What is left for the next fix:
 
-.. list-table:: Spare cells of the release 1.3 top
+.. list-table:: Spare cells of the release 1.4 top
    :header-rows: 1
 
    * - region
@@ -759,8 +774,8 @@ the release 1.3 top as used or free. What is left for the next fix:
      - free
    * - ``update``
      - 14
-     - 14 (groups 5, 11 and 12)
-     - 12 flops, 13 AO22, 12 OA22, 26 NAND2, 25 NOR2, 24 INV, 28 BUFx2
+     - 16 (groups 5, 10, 11 and 12)
+     - 12 flops, 12 AO22, 12 OA22, 26 NAND2, 25 NOR2, 23 INV, 28 BUFx2
    * - ``config``
      - 5
      - 5 (group 2)
@@ -779,7 +794,54 @@ the release 1.3 top as used or free. What is left for the next fix:
      - 3 flops, 3 AO22, 3 OA22, 6 NAND2, 6 NOR2, 6 INV, 6 BUFx2
 
 Every group also keeps its tie-low and tie-high cell; the tie-low cells of the
-four groups still tie their unused cells. The slice's 30 groups are all free.
+five groups still tie their unused cells. The slice's 30 groups are all free.
+
+Release 1.4 masks
+-----------------
+
+Release 1.4 needs new masks for M1 to M5 and the vias V1 to V4 against
+release 1.3, and no others. ``make masks-mindoro_eq_1_4`` compares the GDS
+of the release 1.4 top with that of the rebuilt release 1.3 top in the same
+way as below, and fails on any other layer or on a moved cell. The change
+rerouted seven nets with every other wire held.
+
+.. list-table:: Layers that differ from release 1.3 (``make masks-mindoro_eq_1_4``)
+   :header-rows: 1
+
+   * - layer
+     - GDS
+     - shapes, 1.3 and 1.4
+   * - M1
+     - 19/0
+     - 257,119 and 257,121
+   * - V1
+     - 21/0
+     - 289,977 and 289,979
+   * - M2
+     - 20/0
+     - 963,893 and 963,906
+   * - V2
+     - 25/0
+     - 389,802 and 389,810
+   * - M3
+     - 30/0
+     - 886,628 and 886,685
+   * - V3
+     - 35/0
+     - 175,071 and 175,103
+   * - M4
+     - 40/0
+     - 436,855 and 437,036
+   * - V4
+     - 45/0
+     - 143,451 and 143,534
+   * - M5
+     - 50/0
+     - 283,919 and 284,046
+
+A chip that already carries release 1.3 needs these nine masks. One that
+carries release 1.2 needs the same nine layers of release 1.4, since release
+1.3 changed the same layers and no other.
 
 Release 1.3 masks
 -----------------
@@ -827,8 +889,10 @@ nets with every other wire held.
      - 50/0
      - 283,163 and 283,919
 
-The software-visible change is ``CONTROL`` bit 3 and revision 2 in ``ID``;
-every other register, port and pin is as in release 1.2.
+The software-visible change of release 1.3 is ``CONTROL`` bit 3 and
+revision 2 in ``ID``, and that of release 1.4 the count of the tap history
+at an X first Y load; every other register, port and pin is as in release
+1.2.
 
 Supply
 ------
@@ -878,17 +942,18 @@ the testbench.
      - run
    * - block at full load (workload)
      - 237.6 mW, *estimate*
-     - top sign-off run of release 1.3 (237.64 mW; release 1.2 237.63 mW,
-       release 1.1 248.14 mW), with each slice at its own run's 17.23 mW
+     - top sign-off run of release 1.4 (237.64 mW, as release 1.3; release
+       1.2 237.63 mW, release 1.1 248.14 mW), with each slice at its own
+       run's 17.23 mW
    * - one slice at full load
      - 17.23 mW
-     - slice sign-off run of release 1.3, the release 1.2 slice (release
+     - slice sign-off run of release 1.4, the release 1.2 slice (release
        1.1: 17.99 mW), on the slice bench's workload
    * - standard cells at full load
      - 168.420 mW, *estimate*
-     - ``make checks-1_3``, gated idle, on the release 1.3 layout (release
-       1.2: 168.420 mW and 10.985 mW; release 1.1: 179.867 mW and
-       13.203 mW)
+     - ``make checks-1_4``, gated idle, on the release 1.4 layout (release
+       1.3 the same; release 1.2: 168.420 mW and 10.985 mW; release 1.1:
+       179.867 mW and 13.203 mW)
    * - standard cells at gated idle
      - 10.989 mW, *estimate*
      - as above
@@ -912,13 +977,13 @@ the macros' typical-only views.
      - 1.0%
      - 0.065% (0.41 mV) on VDD and 0.063% (0.40 mV) on VSS (release 1.0 and
        1.1: 0.083% and 0.076%)
-     - slice sign-off run of release 1.3 (the release 1.2 slice)
+     - slice sign-off run of release 1.4 (the release 1.2 slice)
    * - ``mindoro_eq``
      - 2.0%
      - 1.64% (10.4 mV) on VDD and 1.62% (10.2 mV) on VSS, at FIFO macros 1
-       and 5, *estimate*, as in release 1.2 (releases 1.0 and 1.1: 1.68% and
-       1.66%)
-     - top sign-off run of release 1.3
+       and 5, *estimate*, as in releases 1.2 and 1.3 (releases 1.0 and 1.1:
+       1.68% and 1.66%)
+     - top sign-off run of release 1.4
 
 The top's drop analysis takes each SRAM at its Liberty power at the workload
 plus the specification's assumed figure, 3 mW for a ``fakeregfile_64x64`` and
@@ -939,12 +1004,14 @@ Open items
        release 1.0 it read 770 of the 1,334 windows over eleven draws, on
        release 1.1 539 over five, and on release 1.2, a new layout, 556 over
        five. On release 1.3 the default draw and two seeds fixed in advance
-       read 447, among them 35 of the 40 windows that hold the ECO's cells
-       and wires; the five unread ones hold only rerouted wiring. No draw found a marker
-       that stock blocks do not also show. A marker outside the windows read
-       would not have been seen.
+       read 447, among them 35 of the 40 windows that hold its ECO's cells
+       and wires; the five unread ones hold only rerouted wiring. On release
+       1.4 the same seeds read 447 again, among them all 29 windows that hold
+       its ECO's cells and wires. No draw found a marker that stock blocks do
+       not also show. A marker outside the windows read would not have been
+       seen.
      - top sign-off runs and ``--seed`` runs, runs/release_1_0.rst to
-       runs/release_1_3.rst
+       runs/release_1_4.rst
    * - DRC of the slice
      - on release 1.0 the rule deck read all 88 windows of the die over nine
        draws, and on release 1.2 76 of them over five draws; neither found a
@@ -955,6 +1022,16 @@ Open items
      - three survivors, which Mindoro-EQ verification, Mutants and coverage,
        explains as unobservable at the ports
      - top sign-off run of release 1.0
+   * - release 1.4 on the device
+     - ``ID`` reads revision 2 in releases 1.3 and 1.4, so software cannot
+       tell them apart. Only a Y load without a window update of its own
+       shows the difference, in ``HISTORY_POINTER`` and the entries.
+     - Mindoro-EQ specification, revision table
+   * - slew of the release 1.4 ECO net
+     - ``eco_y_load``, an INVx1 driving 82 um to the AO22 of the update mark,
+       has the top's worst slew at SS, 287.9 ps of the 320 ps limit, with
+       +448.8 ps of setup at its endpoint
+     - top sign-off run of release 1.4
    * - timing views of the top
      - no exceptions that end on a pin, which your constraints add (see
        Constraints at the block's pins). The reset pins' setup tables hold

@@ -278,3 +278,17 @@ page give the cause and the outcome of each run that decided something.
      - 0
      - 0, 0 (the default draw only; the GDS is release 1.3's)
      - 4,546.9, 7,003.5
+   * - `release 1.4 <release_1_4.rst>`_
+     - ``eq_slice``, ``mindoro_eq`` release 1.4
+     - 3e75577 (06d0c13 for the second ECO plan)
+     - ``make signoff`` with ``--record`` from a clean clone into an empty
+       build folder: the release 1.2 and 1.3 tops rebuilt byte for byte, the
+       metal-only ECO on the 1.3 top, SIGNOFF PASS for the slice and the 1.4
+       top; ``--release`` SIGNOFF PASS at both. Two earlier plans of the ECO failed
+       the mask check (M6, M7) and lost 106 ps through ``_16561_``
+     - +12.2, +28.2
+     - 0
+     - +7.4, +5.9 (FF, every mode)
+     - 0
+     - 0, 0 (447 of 1,334 top windows over three draws, 29 of the 29 ECO windows)
+     - 4,546.9, 7,003.5

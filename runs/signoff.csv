@@ -72,3 +72,22 @@ mindoro_eq-1_3,setup_slack_ns,0.028358
 mindoro_eq-1_3,synth_cells,34942
 mindoro_eq-1_3,timed_endpoints,62210
 mindoro_eq-1_3,wire_length_um,1.07261e+06
+mindoro_eq-1_4,bench_idle_end_ns,5032.5
+mindoro_eq-1_4,bench_idle_start_ns,1032.5
+mindoro_eq-1_4,bench_load_end_ns,4925
+mindoro_eq-1_4,bench_load_start_ns,1125
+mindoro_eq-1_4,bench_symbol_rate_gbd,8
+mindoro_eq-1_4,bench_tap_loop_cycles,12
+mindoro_eq-1_4,cell_area_um2,7003.5
+mindoro_eq-1_4,core_area_um2,126522
+mindoro_eq-1_4,die_area_um2,128106
+mindoro_eq-1_4,excepted_endpoints,1978
+mindoro_eq-1_4,exceptions,16
+mindoro_eq-1_4,hold_slack_ns,0.005865
+mindoro_eq-1_4,max_delays_ns,1
+mindoro_eq-1_4,period_ns,1
+mindoro_eq-1_4,power_mw,237.635
+mindoro_eq-1_4,setup_slack_ns,0.028186
+mindoro_eq-1_4,synth_cells,35215
+mindoro_eq-1_4,timed_endpoints,62210
+mindoro_eq-1_4,wire_length_um,1.07274e+06
