@@ -73,6 +73,14 @@ of 3e75577 gave. ``runs/releases/files_1_4.sha256`` and
 by layer, written from this build; the development build's GDS equals it on
 all 50 layers.
 
+``make releases`` from a fresh clone of 484fc6a, in the release build
+folder, rebuilt releases 1.0, 1.1 and 1.2 from their commits and found
+releases 1.3 and 1.4 up to date (06:49 to 07:16 UTC): every routed DEF has
+its released sha256 and every GDS equals its table layer by layer (37 and 50
+layers, 0 differ), release 1.4's among them. CI (``.ci/run`` with an empty
+home folder) passed from a fresh clone of 3e75577 in 1,058 s (03:59 to 04:16
+UTC) and from one of 484fc6a in 842 s (06:49 to 07:03 UTC).
+
 The ``synth_cells`` figure of the top, 35,215, is that of ``rtl/``
 synthesized for the equivalence check alone (release 1.3's RTL gave
 34,942), and the size check counts 35,201 of them, buffers and ties aside.
