@@ -290,7 +290,7 @@ Registers
      - ``[0]`` load_taps, ``[1]`` clear_status, ``[2]`` release_history;
        each bit acts once when written as 1. ``clear_status`` and
        ``release_history`` act in the ``dsp_clk`` cycle after the write
-       lands, two cycles before ``load_taps`` of the same write
+       lands, and ``load_taps`` in the cycle after that
    * - ``0x0003``
      - ``STEP``
      - RW
@@ -347,10 +347,11 @@ Registers
 A read returns the ``dsp_clk``-side values of the cycle in which its
 request lands. ``STATUS.history_frozen``, ``LOCK_LOSSES`` and
 ``HISTORY_POINTER`` change one cycle after the lock decision or update that
-changes them. Unused bits of every register read as zero, and writes to
-them are ignored. ``clear_status`` clears ``fifo_overflow``,
-``fifo_underflow``, ``packet_error`` and ``LOCK_LOSSES``. ``release_history`` clears
-``history_frozen``. ``x_locked`` reads 1 once X first has loaded the Y arms,
+changes them. A loss of lock and a due snapshot meet other requests in that
+later cycle, and Requests that meet dates them by it. Unused bits of every
+register read as zero, and writes to them are ignored. ``clear_status``
+clears ``fifo_overflow``, ``fifo_underflow``, ``packet_error`` and
+``LOCK_LOSSES``. ``release_history`` clears ``history_frozen``. ``x_locked`` reads 1 once X first has loaded the Y arms,
 and is cleared by a load or a reset. A ``cfg_clk`` reset clears
 ``packet_error``, and a ``dsp_clk`` reset alone keeps it.
 

@@ -254,6 +254,6 @@ scalar functions, and the block-level class with a plain loop over the
 scalar functions at latencies 10, 12 and 14. The loss-of-lock count is
 checked on bursts of channel words among zero words at ``RADIUS`` 0, where
 each burst loses lock: one count per loss, none for a load or the X first
-lock, ``clear_status()`` one cycle before, in and after the cycle of a loss,
-and the hold at 255. ``--inject-fault`` makes the tap update subtract, and
-the self-test must then report failures.
+lock, ``clear_status()`` called before the step that decides a loss, one
+step earlier and one later, and the hold at 255. ``--inject-fault`` makes
+the tap update subtract, and the self-test must then report failures.

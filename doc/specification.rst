@@ -412,8 +412,9 @@ is set. While ``keep_snapshots`` is 1, a loss of lock leaves
 ``history_frozen`` as it is, so the snapshots go on. Setting
 ``keep_snapshots`` does not release a history that is already frozen. Only
 ``release_history`` does. A loss is judged by the ``dsp_clk`` copy of
-``keep_snapshots`` as it stands in the cycle of the loss, so a ``CONTROL``
-write that lands in that cycle does not affect it (Mindoro-EQ interface,
+``keep_snapshots`` as it stands in the cycle in which the loss freezes the
+history, one cycle after its decision, so a ``CONTROL`` write that lands in
+that cycle does not affect it (Mindoro-EQ interface,
 Requests that meet). Release 1.2 and earlier have no ``keep_snapshots``, and
 every loss freezes the history there.
 
@@ -422,8 +423,9 @@ stays at 255 once it gets there. Every loss counts, also while adaptation is
 frozen, while the history is already frozen and while ``keep_snapshots``
 keeps it running. A load, a reset and the X first lock are not losses.
 ``clear_status`` and the ``dsp_clk`` reset set the count to zero, and a loss
-in the cycle in which ``clear_status`` acts is counted after the clear
-(Mindoro-EQ interface, Requests that meet). The count is a register of the
+that adds to the count in the cycle in which ``clear_status`` acts, one cycle
+after its decision, is counted after the clear (Mindoro-EQ interface,
+Requests that meet). The count is a register of the
 ``dsp_clk`` side of the configuration unit, clocked like the lock detector
 from the ungated ``dsp_clk`` tree. Release 1.0 has no such count.
 
@@ -449,7 +451,8 @@ regional clock gate is open only in cycles that write or read a macro. With
 ``SNAPSHOT_INTERVAL = 1`` and an update in every cycle, a read that has
 waited one cycle takes the macro and the snapshot due in that cycle is
 dropped, so that a read is always answered. With ``keep_snapshots`` clear,
-a loss of lock and ``release_history`` in the same cycle leave the history
+a loss of lock that meets ``release_history`` in the cycle in which the
+release acts, one cycle after the loss's decision, leaves the history
 frozen. With it set, the history is released.
 
 Sleep

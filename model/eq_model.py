@@ -639,8 +639,9 @@ class Equalizer:
         self.history_frozen = False
 
     def clear_status(self):
-        """Command clear_status: LOCK_LOSSES to zero. A loss decided in the next cycle, the one
-        in which the clear acts, is counted after it."""
+        """Command clear_status: LOCK_LOSSES to zero. The next step stands for the cycle in which
+        the write lands. A loss decided in it is counted after the clear, since it adds to the
+        count in the following cycle, the one in which the clear acts."""
         self.lock_losses = 0
 
     # one dsp_clk cycle
